@@ -813,9 +813,11 @@ Sequencer
 ---------
 
 - The two descriptor macros stand one above the other in R0 at the middle of the
-  north half, 12 um tall together, with their pin edges facing west toward the write
-  stage and the step generators. The halo is 2 um. As placed they span x = 38.02 to
-  52.65 um and y = 64.70 to 76.70 um.
+  north half, 0.48 um apart, with their pin edges facing west toward the write stage
+  and the step generators. The halo is 2 um. As placed they span x = 38.02 to
+  52.65 um and y = 64.70 to 77.18 um. Abutted, the upper macro's first output pin
+  (48 nm above its lower edge) could not be routed without an M4 spacing fault
+  against the lower macro.
 - A 10 um band west of their pin edges is held to 50% density in global placement,
   for the hold buffers of the macro inputs.
 - ``cmd0`` and ``cmd1`` enter on the west edge where the west channel meets it, and

@@ -41,9 +41,32 @@ foreach net [$block getNets] {
   }
 }
 
-if {$wns < 0 || $hold < 0.002 || $slew_misses > 0} {
+# Register clock pins over 55 ps at the slow corner (60 ps at the typical one is the limit) get a
+# leaf buffer of their own.
+source flow/clock_leaves.tcl
+set slow_leaves [slow_clock_sinks 55]
+puts "eco: [dict size $slow_leaves] clock nets with register clock pins over 55 ps"
+
+# A net that the detailed router left with a violation loses its wires and is routed again
+# from its global route.
+set drc_nets {}
+set file [open $build_dir/8_route_drc.rpt]
+foreach line [split [read $file] \n] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "8_route_drc.rpt names net $name, which the database lacks"
+    }
+    dict set drc_nets $name $net
+  }
+}
+close $file
+puts "eco: [dict size $drc_nets] nets with routing violations"
+
+if {$wns < 0 || $hold < 0.002 || $slew_misses > 0 || [dict size $slow_leaves] > 0 || [dict size $drc_nets] > 0} {
   remove_fillers
   global_route -start_incremental
+  split_clock_leaves $slow_leaves BUFx4_ASAP7_75t_L
 
   # Synthesis leaves one tie cell per module, and a tie net is constant, so no repair buffers
   # it. A tie net of a hundred loads across an adder lane broke the slew limit, so each load
@@ -95,6 +118,7 @@ if {$wns < 0 || $hold < 0.002 || $slew_misses > 0} {
       dict set touched $name $net
     }
   }
+  set touched [dict merge $touched $drc_nets]
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

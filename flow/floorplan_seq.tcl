@@ -32,8 +32,10 @@ odb::dbDoubleProperty_create $block planned_utilization [expr {100.0 * $target_u
 odb::dbDoubleProperty_create $block planned_cell_area $final_cells
 
 # DESCRIPTOR MACROS
-# Both macros stand one above the other, 12 um together, in the middle of the north half, with
-# their pin edges facing west toward the write stage and the step generators.
+# Both macros stand one above the other in the middle of the north half, with their pin edges
+# facing west toward the write stage and the step generators. The upper macro's first output
+# pin lies 48 nm above its lower edge, and abutted, the router could not reach it without
+# breaking the M4 spacing to the lower macro's obstruction. A gap of 10 M4 tracks clears it.
 set macros [lsort [lmap cell [get_cells -filter "ref_name == fakeram7_64x28" *] {get_full_name $cell}]]
 if {[llength $macros] != 2} {
   error "expected two descriptor macros, found [llength $macros]"
@@ -41,13 +43,14 @@ if {[llength $macros] != 2} {
 set macro_width 14.63
 set macro_height 6.0
 set halo 2.0
+set stack_gap 0.48
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set macro_x [expr {$margin + 0.5 * ($core_width - $macro_width) + 4.0}]
 set macro_y [expr {$margin + 0.75 * $core_height - $macro_height}]
 set slot 0
 foreach macro $macros {
-  place_on_grid [$block findInst $macro] $macro_x [expr {$macro_y + $slot * $macro_height}] R0
+  place_on_grid [$block findInst $macro] $macro_x [expr {$macro_y + $slot * ($macro_height + $stack_gap)}] R0
   incr slot
 }
 
@@ -56,7 +59,7 @@ foreach macro $macros {
 set stack [[$block findInst [lindex $macros 0]] getBBox]
 set band_x1 [expr {[ord::dbu_to_microns [$stack xMin]] - $halo}]
 set band_y0 [expr {[ord::dbu_to_microns [$stack yMin]] - $halo}]
-set band_box [list [expr {$band_x1 - 10.0}] $band_y0 $band_x1 [expr {$band_y0 + 2 * $macro_height + 2 * $halo}]]
+set band_box [list [expr {$band_x1 - 10.0}] $band_y0 $band_x1 [expr {$band_y0 + 2 * $macro_height + $stack_gap + 2 * $halo}]]
 set band_blockage [odb::dbBlockage_create $block {*}[lmap value $band_box {ord::microns_to_dbu $value}]]
 $band_blockage setMaxDensity 50
 

@@ -48,15 +48,19 @@ if {[llength $missing] > 0} {
 # latency or view mixes corners.
 if {![info exists ::env(FLAT_MODE)]} {
     file mkdir $out_dir
+    set threads [env_or THREADS 4]
     set failed {}
     foreach mode $modes {
         foreach corner $corners {
             set log $out_dir/$mode.$corner.log
             set status [catch {exec env FLAT_MODE=$mode FLAT_CORNER=$corner SIGNOFF_OUT=$signoff_out FLAT_OUT=$out_dir \
-                sta -no_splash -exit [info script] > $log 2>@1}]
+                [info nameofexecutable] -threads $threads -no_splash -exit [info script] > $log 2>@1}]
             set lines [lsearch -all -inline -regexp [split [exec cat $log] "\n"] {^flat_sta: }]
             puts [join $lines "\n"]
             if {$status != 0 || [lsearch -regexp $lines {^flat_sta: PASS }] < 0} {
+                if {[lsearch -regexp $lines {^flat_sta: FAIL }] < 0} {
+                    puts "flat_sta: FAIL $mode/$corner: the session ended without a verdict ($log)"
+                }
                 lappend failed "$mode/$corner"
             }
         }
@@ -121,15 +125,18 @@ foreach macro {fakeregfile_128x64 fakeram7_64x28} {
 }
 
 # ANNOTATION
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    puts $annotation
-    fail "$tag: the parasitic annotation report cannot be read"
+# Drivers without loads need no parasitics, so only a bare driver with loads is a fault.
+source [file join [file dirname [info script]] parasitic_annotation.tcl]
+if {[catch {bare_drivers} bare]} {
+    fail "$tag: $bare"
 }
-if {$unannotated + $partial > 0} {
-    with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
-    puts [join [lrange [split $listing "\n"] 0 40] "\n"]
+set missing_parasitics [dict get $bare loaded]
+set unloaded [dict get $bare unloaded]
+if {[llength $missing_parasitics] > 0} {
+    puts "flat_sta: $tag drivers with loads and no parasitics:"
+    foreach name [lrange $missing_parasitics 0 39] {
+        puts "flat_sta:   $name"
+    }
 }
 
 # TIMING
@@ -145,8 +152,22 @@ if {![string is double -strict $setup] || ![string is double -strict $hold] || a
 }
 set setup_ns [expr {$setup * 1e9}]
 set hold_ns [expr {$hold * 1e9}]
-puts [format "flat_sta: %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns, %d drivers without parasitics" \
-    $tag $setup_ns [expr {$setup_tns * 1e9}] $hold_ns [expr {$hold_tns * 1e9}] [expr {$unannotated + $partial}]]
+puts [format "flat_sta: %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
+    $tag $setup_ns [expr {$setup_tns * 1e9}] $hold_ns [expr {$hold_tns * 1e9}]]
+
+proc worst_path {min_max} {
+    set ends [find_timing_paths -path_delay $min_max -sort_by_slack -group_path_count 1]
+    if {[llength $ends] == 0} {
+        return "none"
+    }
+    set end [lindex $ends 0]
+    set start [[[$end path] start_path] pin]
+    return [format "%.3f ns from %s to %s" [expr {[$end slack] * 1e9}] [get_full_name $start] [get_full_name [$end pin]]]
+}
+
+puts "flat_sta: $tag worst setup [worst_path max]"
+puts "flat_sta: $tag worst hold [worst_path min]"
+puts "flat_sta: $tag [llength $missing_parasitics] drivers with loads and no parasitics, $unloaded without loads"
 set faults {}
 if {$setup_ns < 0} {
     lappend faults "setup"
@@ -154,7 +175,7 @@ if {$setup_ns < 0} {
 if {$hold_ns < 0} {
     lappend faults "hold"
 }
-if {$unannotated + $partial > 0} {
+if {[llength $missing_parasitics] > 0} {
     lappend faults "parasitics"
 }
 if {[llength $faults] > 0} {

@@ -42,45 +42,64 @@ foreach {level instances} $copies {
         }
     }
 }
-# A constraint that matches nothing only warns, so every warning of the read fails the run.
-if {[catch {with_output_to_variable messages {read_sdc constraints/rsq_top_func.sdc}} message]} {
-    fail "constraints/rsq_top_func.sdc: $message"
+# A read that only warns fails as well, since a constraint that matches nothing or a net of the
+# parasitics that the netlist lacks only warns. with_output_to_variable is not used, because it
+# runs its body in a scope of its own and returns an error as its result.
+proc read_cleanly {what command} {
+    sta::redirect_string_begin
+    set status [catch {uplevel #0 $command} message]
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    if {$status} {
+        fail "$what: $message"
+    }
+    if {[regexp -nocase {warning|error} $messages]} {
+        fail "$what does not read cleanly"
+    }
 }
-puts -nonewline $messages
-if {[regexp -nocase {warning|error} $messages]} {
-    fail "constraints/rsq_top_func.sdc does not read cleanly"
-}
+
+read_cleanly constraints/rsq_top_func.sdc {read_sdc constraints/rsq_top_func.sdc}
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# A net of the file that the netlist lacks only warns, so warnings fail here too.
-foreach {level file} [string map {= " "} $::env(POWER_SPEF)] {
+# The top's file comes first, so that each partition's file joins its boundary nets to the top's.
+set spef_files [dict create {*}[string map {= " "} $::env(POWER_SPEF)]]
+foreach level [dict keys $spef_files] {
+    if {![dict exists $copies $level]} {
+        fail "parasitics given for $level, which is no level of rsq_top"
+    }
+}
+foreach level {rsq_top rsq_bank rsq_seq} {
+    if {![dict exists $spef_files $level]} {
+        continue
+    }
+    set file [dict get $spef_files $level]
     set instances [dict get $copies $level]
     if {$instances eq {}} {
-        set status [catch {with_output_to_variable messages {read_spef $file}} message]
-    } else {
-        set messages ""
-        foreach instance $instances {
-            set status [catch {with_output_to_variable output {read_spef -path $instance $file}} message]
-            append messages $output
-            if {$status} {
-                break
-            }
-        }
+        read_cleanly "$file for $level" [list read_spef $file]
     }
-    puts -nonewline $messages
-    if {$status || [regexp -nocase {warning|error} $messages]} {
-        fail "$file does not read cleanly for $level $message"
+    foreach instance $instances {
+        read_cleanly "$file for $instance" [list read_spef -path $instance $file]
     }
     puts "power: note $level parasitics from $file"
 }
-with_output_to_variable parasitics {
-    report_parasitic_annotation
+if {[dict size $spef_files] == 0} {
+    with_output_to_variable parasitics {report_parasitic_annotation}
+    if {![regexp {Found (\d+) unannotated drivers} $parasitics -> bare]} {
+        fail "the parasitics annotation report cannot be read"
+    }
+    puts "power: note $bare net drivers without parasitics, their loads taken from pin capacitance alone"
+} else {
+    source [file join [file dirname [info script]] parasitic_annotation.tcl]
+    if {[catch {bare_drivers} bare]} {
+        fail $bare
+    }
+    set bare_loaded [dict get $bare loaded]
+    if {[llength $bare_loaded] > 0} {
+        fail "[llength $bare_loaded] drivers with loads have no parasitics, for example [lrange $bare_loaded 0 2]"
+    }
+    puts "power: note every driver with loads has parasitics, [dict get $bare unloaded] drivers without loads have none"
 }
-if {![regexp {Found (\d+) unannotated drivers} $parasitics -> bare]} {
-    fail "the parasitics annotation report cannot be read"
-}
-puts "power: note $bare net drivers without parasitics, their loads taken from pin capacitance alone"
 
 # ACTIVITY
 if {[catch {read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)} message]} {

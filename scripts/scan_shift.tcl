@@ -25,6 +25,9 @@ set block [ord::get_db_block]
 if {$block eq "NULL"} {
     fail "$database holds no block"
 }
+if {[$block getName] ne $level} {
+    fail "$database holds [$block getName], not $level"
+}
 
 # NETLIST
 write_verilog $out_dir/$level.v

@@ -73,10 +73,13 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
 # PCLK: SCAN
 # On chain 7 a lockup latch on clk hands the shift data to the first pclk flop. In this mode
 # scan_en is 0, so no flop selects its scan input, and the shift constraints time that hop
-# with both clocks in phase. The scan inputs exist only from the scan stage on.
+# with both clocks in phase. Here the hop is a crossing like the others, with the same bound
+# of one core cycle and no hold relation. The scan inputs exist only from the scan stage on.
 set scan_inputs [get_pins -quiet u_apb.*/SI]
 if {[llength $scan_inputs] > 0} {
-  set_false_path -from [get_clocks clk] -to $scan_inputs
+  set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk] -to $scan_inputs
+  # Scan inputs of pclk flops: no hold relation to clk while scan_en is 0.
+  set_false_path -hold -from [get_clocks clk] -to $scan_inputs
 }
 
 # PCLK: APB

@@ -212,6 +212,80 @@ if {[llength $unplaced] > 0} {
   error "[llength $unplaced] top pins are not placed: [lrange $unplaced 0 9]"
 }
 
+# WAKE TERMS
+# A root gate sees the clock about 0.35 ns before the mean register arrival that the die ports'
+# 470 ps count from, so a port's wake term has about 0.3 ns to cross the die to its gate.
+# Synthesis folded each wake term into one wide OR with the gate's other terms, on a slow input
+# of an OR4x1 (151 ps at the slow corner) or behind an OR5. Each enable's last OR is split so the
+# term that comes from a die port enters a two-input OR right before the gate.
+proc reaches_port {net depth} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && ![$master isBlock] && ![$master isSequential]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [reaches_port [$input getNet] [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+foreach name {u_icg_bank0 u_icg_bank1 u_icg_bank2 u_icg_bank3 u_icg_seq u_icg_top} {
+  set driver [[$block findInst $name.u_cell] findITerm ENA]
+  while {1} {
+    set net [$driver getNet]
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set driver [[$driver getInst] findITerm A]
+  }
+  if {$driver eq "" || ![regexp {^OR(\d)x} [[[$driver getInst] getMaster] getName] -> width] || $width < 3} {
+    puts "floorplan: $name enable has no wide OR to split"
+    continue
+  }
+  set gate [$driver getInst]
+  set late {}
+  set early {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      if {[reaches_port [$iterm getNet] 3]} {
+        lappend late [$iterm getNet]
+      } else {
+        lappend early [$iterm getNet]
+      }
+    }
+  }
+  if {[llength $late] != 1} {
+    puts "floorplan: $name enable has [llength $late] port terms, left as synthesized"
+    continue
+  }
+  set rest_master [expr {[llength $early] == 2 ? "OR2x2_ASAP7_75t_SL" : "OR[llength $early]x1_ASAP7_75t_SL"}]
+  set rest [odb::dbInst_create $block [[ord::get_db] findMaster $rest_master] ${name}_wake_rest]
+  set last [odb::dbInst_create $block [[ord::get_db] findMaster OR2x2_ASAP7_75t_SL] ${name}_wake_or]
+  set rest_net [odb::dbNet_create $block ${name}_wake_rest]
+  foreach net $early pin {A B C D} {
+    if {$net ne ""} {
+      [$rest findITerm $pin] connect $net
+    }
+  }
+  [$rest findITerm Y] connect $rest_net
+  [$last findITerm A] connect [lindex $late 0]
+  [$last findITerm B] connect $rest_net
+  set output [$driver getNet]
+  odb::dbInst_destroy $gate
+  [$last findITerm Y] connect $output
+  puts "floorplan: $name enable split, [[lindex $late 0] getName] into ${name}_wake_or"
+}
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, which placement puts beside its pin in the
 # strip. Clocks get theirs from the tree, and scan_en is held in every mode.

@@ -7,16 +7,19 @@ VT_NETLIST ?= $(SIGNOFF_OUT)/$(LEVEL)/layout/final.v
 SYNTH_NETLISTS = $(foreach level,rsq_top $(PARTITIONS),$(BUILD)/$(level)/1_synth.v)
 FINAL_NETLISTS = $(foreach level,rsq_top $(PARTITIONS),$(SIGNOFF_OUT)/$(level)/layout/final.v)
 
-.PHONY: signoff scan_shift xprop vt_share flat_sta
+.PHONY: signoff scan_shift xprop vt_share flat_sta ir_split
 
-# A top's chains pass through the partitions, so their chain tables come first.
+# A top's chains pass through the partitions, so their chain tables come first. A SCAN_ODB
+# names the database of the level asked for, so the partition runs are given none and read
+# their own placed databases.
 scan_shift: place $(if $(filter rsq_top,$(LEVEL)),$(foreach partition,$(PARTITIONS),scan_shift-$(partition)))
-	LEVEL=$(LEVEL) BUILD=$(BUILD) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/scan_shift.tcl \
-	  > $(BUILD)/$(LEVEL)/scan_shift.log 2>&1; status=$$?; \
-	  grep '^scan_shift:' $(BUILD)/$(LEVEL)/scan_shift.log || tail -20 $(BUILD)/$(LEVEL)/scan_shift.log; exit $$status
+	LEVEL=$(LEVEL) BUILD=$(call level_build,$(LEVEL)) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/scan_shift.tcl \
+	  > $(call level_build,$(LEVEL))/$(LEVEL)/scan_shift.log 2>&1; status=$$?; \
+	  grep '^scan_shift:' $(call level_build,$(LEVEL))/$(LEVEL)/scan_shift.log || tail -20 $(call level_build,$(LEVEL))/$(LEVEL)/scan_shift.log; \
+	  exit $$status
 
 scan_shift-%:
-	$(MAKE) --no-print-directory scan_shift LEVEL=$*
+	$(MAKE) --no-print-directory scan_shift LEVEL=$* SCAN_ODB=
 
 xprop: $(foreach level,rsq_top $(PARTITIONS),$(call stamp,$(level),synth))
 	@status=0; \
@@ -30,9 +33,13 @@ vt_share:
 flat_sta:
 	SIGNOFF_OUT=$(SIGNOFF_OUT) BUILD=$(BUILD) $(STA) -no_splash -exit scripts/flat_sta.tcl
 
-# Every level is built to GDS (the flow's last stage) from this checkout, partitions first, and then judged: the
-# sign-off command at each level, then the project's own scripts on the final databases and
-# netlists. A failing step does not stop the rest, and the last line gives the verdict.
+ir_split:
+	$(PYTHON) scripts/ir_split.py --signoff-out $(SIGNOFF_OUT)
+
+# Every level is built to GDS (the flow's last stage) from this checkout, partitions first, and
+# then judged: the sign-off command at each level, then the project's own scripts on the final
+# databases, netlists and IR reports. A failing step does not stop the rest, and the last line
+# gives the verdict.
 # Each level's scan run reads the database that its sign-off configuration names as odb.
 signoff:
 	@status=0; failed=""; \
@@ -58,6 +65,7 @@ signoff:
 	  for level in $(PARTITIONS) rsq_top; do \
 	    tclsh scripts/vt_share.tcl $(SIGNOFF_OUT)/$$level/layout/final.v $$level || { status=1; failed="$$failed vt_share-$$level"; }; \
 	  done; \
+	  $(PYTHON) scripts/ir_split.py --signoff-out $(SIGNOFF_OUT) || { status=1; failed="$$failed ir_split"; }; \
 	  SIGNOFF_OUT=$(SIGNOFF_OUT) BUILD=$(BUILD) $(STA) -no_splash -exit scripts/flat_sta.tcl || { status=1; failed="$$failed flat_sta"; }; \
 	  $(MAKE) --no-print-directory idle_power || { status=1; failed="$$failed idle_power"; }; \
 	  if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL:$$failed"; fi; \

@@ -57,7 +57,7 @@ if {![info exists ::env(FLAT_MODE)]} {
                 [info nameofexecutable] -threads $threads -no_splash -exit [info script] > $log 2>@1}]
             set lines [lsearch -all -inline -regexp [split [exec cat $log] "\n"] {^flat_sta: }]
             puts [join $lines "\n"]
-            if {$status != 0 || [lsearch -regexp $lines {^flat_sta: PASS }] < 0} {
+            if {$status != 0 || [lindex $lines end] ne "flat_sta: PASS $mode/$corner"} {
                 if {[lsearch -regexp $lines {^flat_sta: FAIL }] < 0} {
                     puts "flat_sta: FAIL $mode/$corner: the session ended without a verdict ($log)"
                 }
@@ -68,7 +68,7 @@ if {![info exists ::env(FLAT_MODE)]} {
     if {[llength $failed] > 0} {
         fail "flat timing of [join $failed {, }] (logs in $out_dir)"
     }
-    puts "flat_sta: PASS setup and hold met flat in every mode at both corners"
+    puts "flat_sta: PASS setup and hold met flat in every mode at both corners, port register clocks agree in func"
     exit 0
 }
 
@@ -178,6 +178,129 @@ if {$hold_ns < 0} {
 if {[llength $missing_parasitics] > 0} {
     lappend faults "parasitics"
 }
+
+# PORT REGISTER CLOCKS
+# Budgets count from the mean clock arrival at a level's port registers, so in the functional
+# mode those means may differ between the top and any partition copy by no more than the
+# allowance for skew between two partitions (60 ps). Scan ports, scan inputs and flops on pclk
+# do not count, and the late rising arrival at each clock pin is used.
+proc cell_of {pin} {
+    set name [get_full_name $pin]
+    return [string range $name 0 [string last / $name]-1]
+}
+
+proc level_of {cell} {
+    set slash [string first / $cell]
+    if {$slash < 0} {
+        return rsq_top
+    }
+    return [string range $cell 0 $slash-1]
+}
+
+proc arrival_figures {clock_pins} {
+    set arrivals {}
+    foreach pin $clock_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "no clk arrival at [get_full_name $pin]"
+        }
+        lappend arrivals [expr {[sta::time_ui_sta $arrival] * 1e9}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    return [list [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc port_clock_figures {level starts ends flops} {
+    set reached {}
+    if {[llength $starts] > 0} {
+        set reached [get_fanout -from $starts -endpoints_only -flat]
+    }
+    if {[llength $ends] > 0} {
+        lappend reached {*}[get_fanin -to $ends -startpoints_only -flat]
+    }
+    set port_flops [dict create]
+    foreach pin $reached {
+        set cell [cell_of $pin]
+        if {[level_of $cell] eq $level && [dict exists $flops $cell] && ![regexp {/(SI|SE)$} [get_full_name $pin]]} {
+            dict set port_flops $cell [dict get $flops $cell]
+        }
+    }
+    if {[dict size $port_flops] == 0} {
+        error "$level has no port registers on clk"
+    }
+    set level_pins [dict values [dict filter $flops script {cell pin} {expr {[level_of $cell] eq $level}}]]
+    return [concat [arrival_figures [dict values $port_flops]] [lindex [arrival_figures $level_pins] 1]]
+}
+
+if {$mode eq "func"} {
+    set skew_limit [env_or FLAT_SKEW_LIMIT 60]
+    set levels [concat rsq_top [dict keys $copies]]
+    set means {}
+    set status [catch {
+        if {![string is double -strict $skew_limit]} {
+            error "FLAT_SKEW_LIMIT '$skew_limit' is not a number of ps"
+        }
+        set flops [dict create]
+        foreach pin [all_registers -edge_triggered -rise_clock clk -clock_pins] {
+            dict set flops [cell_of $pin] $pin
+        }
+
+        # boundary pins without clock and scan ports
+        set starts [dict create]
+        set ends [dict create]
+        foreach level $levels {
+            dict set starts $level {}
+            dict set ends $level {}
+        }
+        foreach port [all_inputs] {
+            if {![regexp {^(clk|pclk|scan_)} [get_full_name $port]]} {
+                dict lappend starts rsq_top $port
+            }
+        }
+        foreach port [all_outputs] {
+            if {![regexp {^scan_} [get_full_name $port]]} {
+                dict lappend ends rsq_top $port
+            }
+        }
+        foreach instance [dict keys $copies] {
+            foreach pin [get_pins -quiet $instance/*] {
+                if {[regexp {^(clk|scan_)} [string range [get_full_name $pin] [string length $instance/] end]]} {
+                    continue
+                }
+                if {[get_property $pin direction] eq "input"} {
+                    dict lappend starts $instance $pin
+                } else {
+                    dict lappend ends $instance $pin
+                }
+            }
+        }
+
+        foreach level $levels {
+            lassign [port_clock_figures $level [dict get $starts $level] [dict get $ends $level] $flops] \
+                count mean least most insertion
+            puts [format "flat_sta: %s clock %s: %d port registers, arrival mean %.3f min %.3f max %.3f ns, insertion %.3f ns" \
+                $tag $level $count $mean $least $most $insertion]
+            lappend means $level $mean
+        }
+    } message]
+    if {$status != 0} {
+        puts "flat_sta: FAIL $tag port clocks: $message"
+        lappend faults "port clocks"
+    } else {
+        set ranked [lsort -real -stride 2 -index 1 $means]
+        lassign [lrange $ranked 0 1] early_level early
+        lassign [lrange $ranked end-1 end] late_level late
+        set spread [format "%.3f ns (%s %.3f ns, %s %.3f ns), limit %.3f ns" [expr {$late - $early}] \
+            $late_level $late $early_level $early [expr {$skew_limit * 1e-3}]]
+        if {$late - $early > $skew_limit * 1e-3} {
+            puts "flat_sta: FAIL $tag port clocks: means differ by $spread"
+            lappend faults "port clocks"
+        } else {
+            puts "flat_sta: PASS $tag port clocks: means differ by $spread"
+        }
+    }
+}
+
 if {[llength $faults] > 0} {
     fail "$tag: [join $faults {, }] ($report)"
 }

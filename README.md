@@ -106,4 +106,5 @@ seen to fail on a bad input.
 | `scripts/xprop.sh` | a four-state Icarus run in which no control output is unknown after reset (netlists from four flop start states) |
 | `scripts/idle_power.py` | standard-cell power of the idle run against the workload, at most 15% |
 | `scripts/vt_share.tcl` | SLVT share of cells per level |
-| `scripts/flat_sta.tcl` | flat timing of the three levels together, both corners and modes |
+| `scripts/flat_sta.tcl` | flat timing of the three levels together, both corners and modes, and in the functional mode the mean clock arrival at each level's port registers, which may differ by at most 60 ps between the top and any partition |
+| `scripts/ir_split.py` | the IR drop split from the sign-off runs, each partition within 1.5%, the top within 1.0% and the top plus the worst partition within 2.5% |

@@ -35,17 +35,54 @@ proc clock_tree_synthesis {args} {
   split_clock_leaves [slow_clock_sinks 55] BUFx4_ASAP7_75t_L
 }
 
+# REPEATERS
+# Moves load to a chain of buffers from the driver of its net, one every 40 um on an L from the
+# driver across, then along, to the load. The first buffer is of first_master, which the
+# legalizer settles beside the driver.
+proc repeat_to {load name first_master} {
+  set block [ord::get_db_block]
+  set net [$load getNet]
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$driver eq ""} {
+    error "[$net getName] has no driver to repeat from"
+  }
+  set step [ord::microns_to_dbu 40.0]
+  lassign [pin_xy $driver] x0 y0
+  lassign [pin_xy $load] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {$length / $step}]
+  $load disconnect
+  set input $net
+  for {set index 0} {$index <= $count} {incr index} {
+    set along [expr {$index == 0 ? 0 : $length * $index / ($count + 1)}]
+    if {$along <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
+    }
+    set master [expr {$index == 0 ? $first_master : "BUFx4f_ASAP7_75t_L"}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_${index}_net]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  $load connect $input
+  return [list [ord::dbu_to_microns $length] [expr {$count + 1}]]
+}
+
 # SCAN HOPS
 # A partition's chain ends in a lockup latch and a BUFx2 at its scan_out pin, which drove the
 # 56 fF of a hop across the die in 0.40 ns and missed the half-cycle hop by 85 ps. Nothing
 # limits the slew at a partition's input pin, so repair left the hop unbuffered, and at global
 # route it read 0.76 ns of slew there. Each hop that leaves a partition gets a strong buffer at
-# the pin and a repeater every 40 um along the way to its load, which the legalizer settles.
+# the pin and repeaters along the way to its load.
 proc buffer_scan_hops {} {
   set block [ord::get_db_block]
-  set driver_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-  set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-  set step [ord::microns_to_dbu 40.0]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -59,37 +96,9 @@ proc buffer_scan_hops {} {
       if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
         error "hop [$net getName] from [$inst getName] has [llength $loads] loads and [llength [$net getBTerms]] ports, expected one load"
       }
-      set load [lindex $loads 0]
-      lassign [pin_xy $iterm] x0 y0
-      lassign [pin_xy $load] x1 y1
-      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-      set count [expr {$length / $step}]
-
-      # Buffers in order from the pin, on an L from the pin across, then along, to the load.
-      set name [regsub -all {[^A-Za-z0-9]+} "[$inst getName]_[[$iterm getMTerm] getName]" _]
-      $load disconnect
-      set input $net
-      for {set index 0} {$index <= $count} {incr index} {
-        set along [expr {$index == 0 ? 0 : $length * $index / ($count + 1)}]
-        if {$along <= abs($x1 - $x0)} {
-          set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
-          set y $y0
-        } else {
-          set x $x1
-          set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
-        }
-        set master [expr {$index == 0 ? $driver_master : $repeater_master}]
-        set buffer [odb::dbInst_create $block $master scan_hop_${name}_$index]
-        set output [odb::dbNet_create $block scan_hop_${name}_$index]
-        [$buffer findITerm A] connect $input
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        set input $output
-      }
-      $load connect $input
-      puts [format "cts: hop from %s/%s, %.0f um, %d buffers" [$inst getName] [[$iterm getMTerm] getName] \
-        [ord::dbu_to_microns $length] [expr {$count + 1}]]
+      set name scan_hop_[regsub -all {[^A-Za-z0-9]+} "[$inst getName]_[[$iterm getMTerm] getName]" _]
+      lassign [repeat_to [lindex $loads 0] $name BUFx6f_ASAP7_75t_L] length count
+      puts [format "cts: hop from %s/%s, %.0f um, %d buffers" [$inst getName] [[$iterm getMTerm] getName] $length $count]
     }
   }
   global_connect

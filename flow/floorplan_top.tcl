@@ -218,25 +218,7 @@ if {[llength $unplaced] > 0} {
 # Synthesis folded each wake term into one wide OR with the gate's other terms, on a slow input
 # of an OR4x1 (151 ps at the slow corner) or behind an OR5. Each enable's last OR is split so the
 # term that comes from a die port enters a two-input OR right before the gate.
-proc reaches_port {net depth} {
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  if {$depth == 0} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal] && ![$master isBlock] && ![$master isSequential]} {
-      foreach input [[$iterm getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [reaches_port [$input getNet] [expr {$depth - 1}]]} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
+source flow/wake_terms.tcl
 
 foreach name {u_icg_bank0 u_icg_bank1 u_icg_bank2 u_icg_bank3 u_icg_seq u_icg_top} {
   set driver [[$block findInst $name.u_cell] findITerm ENA]
@@ -271,7 +253,7 @@ foreach name {u_icg_bank0 u_icg_bank1 u_icg_bank2 u_icg_bank3 u_icg_seq u_icg_to
   set rest_master [expr {[llength $early] == 2 ? "OR2x2_ASAP7_75t_SL" : "OR[llength $early]x1_ASAP7_75t_SL"}]
   set rest [odb::dbInst_create $block [[ord::get_db] findMaster $rest_master] ${name}_wake_rest]
   set last [odb::dbInst_create $block [[ord::get_db] findMaster OR2x2_ASAP7_75t_SL] ${name}_wake_or]
-  set rest_net [odb::dbNet_create $block ${name}_wake_rest]
+  set rest_net [odb::dbNet_create $block ${name}_wake_rest_net]
   foreach net $early pin {A B C D} {
     if {$net ne ""} {
       [$rest findITerm $pin] connect $net

@@ -28,7 +28,7 @@ pdn_script = $(if $(filter rsq_top,$(1)),flow/pdn_top.tcl,flow/pdn_partition.tcl
 
 define level_keys
 $(1)_synth_key := $$(call content_key,$(1),designs/$(1).json rtl/*.v flow/synth.tcl)
-$(1)_floorplan_key := $$(call content_key,$$($(1)_synth_key) $(2),flow/common.tcl $(call floorplan_script,$(1)))
+$(1)_floorplan_key := $$(call content_key,$$($(1)_synth_key) $(2),flow/common.tcl $(call floorplan_script,$(1)) $(if $(filter rsq_top,$(1)),flow/wake_terms.tcl))
 $(1)_scan_key := $$(call content_key,$$($(1)_floorplan_key) scan=$(SCAN),flow/common.tcl flow/scan.tcl)
 $(1)_pdn_key := $$(call content_key,$$($(1)_scan_key),flow/common.tcl $(call pdn_script,$(1)))
 $(1)_place_key := $$(call content_key,$$($(1)_pdn_key) density=$(PLACE_DENSITY) repair=$(REPAIR_SETUP),flow/common.tcl flow/place.tcl flow/spares.tcl flow/scan_chains.tcl constraints/$(1)_func.sdc)

@@ -13,7 +13,7 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # The partitions are built in PARTITION_BUILD and the top in BUILD, so a top trial in another
 # folder runs on the partitions' own abstracts.
-PARTITION_BUILD ?= $(BUILD)
+PARTITION_BUILD ?= $(abspath $(BUILD))
 export PARTITION_BUILD
 level_build = $(if $(filter rsq_top,$(1)),$(BUILD),$(PARTITION_BUILD))
 

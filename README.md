@@ -20,33 +20,50 @@ Run records are in [runs/](runs/README.md).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, 35/8 ps uncertainty | bank +0.047 / +0.001 ns (SIGNOFF PASS); sequencer +0.023 / +0.004 ns; top -0.085 / -0.098 ns (setup / hold) | `signoff run` per level, runs/ |
+| core clock, SS 0.63 V 100 C | 1.176 ns, 35/8 ps uncertainty | bank +0.047 / +0.001 ns (SIGNOFF PASS); sequencer +0.038 / -0.0018 ns; top -0.097 / -0.0079 ns (setup / hold) | `signoff run` per level, runs/2026-12-23-second-pass.md |
 | throughput, four interleaved chains | at least 3.5 beats/cycle | 3.565 | bench `workload` (`make sim`; sign-off figure `bench_beats_per_cycle`) |
 | bench at every level | all runs pass | 11 of 11 runs pass at each level | `make ci`, commit a53f2fe (579 s, clean clone) |
 | mutants | 26/30 and 14/20 | bank 30/30, 20/20; sequencer 30/30, 20/20; top 27/30, 20/20 | `make ci`, commit a53f2fe |
 | coverage | 90% of lines and branches | 100% and 100% | `make ci`, commit a53f2fe |
 | cells, synthesized | bank 21,000, sequencer 19,000, top 14,000 (est.) | 15,842; 17,959; 7,013 | `make synth`, this commit |
-| placed WNS at SS | no worse than -0.059 ns | bank +0.090, sequencer +0.051, top +0.132 (on the partitions' interim views) | `make place`, runs/ |
-| utilization | bank 53%, sequencer 54% (sizing target) | bank 48.2% placed, 54.6% routed; sequencer 47.2% placed, 56.7% routed (sign-off count) | `make place`, `signoff run` |
+| placed WNS at SS | no worse than -0.059 ns | bank +0.090, sequencer +0.075, top +0.132 | `make place`, runs/ |
+| utilization | bank 53%, sequencer 54% (sizing target) | bank 48.2% placed, 54.6% routed; sequencer 47.2% placed, 56.4% routed (sign-off count) | `make place`, `signoff run` |
 | top channels | plain channels at most 12 um | 10.10 um channels, gaps 11.05 and 10.99 um beside the sequencer, no global-route overflow | `make floorplan LEVEL=rsq_top`, runs/ |
-| IR drop | partition 1.5%, top 1.0%, sum 2.5% | bank 0.54%, sequencer 0.67%, top 1.47% VDD and 5.9% VSS (misses) | `signoff run` per level |
-| idle power | at most 15% of full load | 2.0% on the synthesized netlists | `make idle_power POWER_STAGE=synth` |
+| IR drop | partition 1.5%, top 1.0%, sum 2.5% | bank 0.54%, sequencer 0.69%; the top passes its 1.0% on both nets | `signoff run` per level, `scripts/ir_split.py` |
+| idle power | at most 15% of full load | 2.5% on the first-pass final netlists with parasitics | `make idle_power` |
 | SLVT share | at most 35% per level | bank 7.2%, sequencer 10.5%, top 7.7% of synthesized cells; final netlists 2.3%, 5.0% and 1.2% | `build/LEVEL/1_synth_cells.txt`, `scripts/vt_share.tcl` |
 | spare cells | 2% of cell area, a group in every 25 um square | bank 3.27%, sequencer 2.87%, top 6.14% of placed cell area | `make place` |
 | change A / change B | at most 30 spare cells each | 28 / 5, placement unchanged, proved equal to the patched RTL | `make eco_a`, `make eco_b` |
-| scan | full scan, chains shift whole | bank 2 chains of 1,715 flops, sequencer 8 chains (5,157 flops) shift through the routed databases; top chains not yet simulated | `scripts/scan_shift.tcl` |
+| scan | full scan, chains shift whole | bank 2 chains of 1,715 flops, sequencer 8 chains (5,157 flops), top 8 chains (21,227 flops through all levels) shift whole through the routed databases | `make scan_shift LEVEL=rsq_top` |
 | layers | partitions M1 to M6, top M1 to M7 | as set in the flow | `flow/common.tcl` |
 
 
 ## Status
 
-The RTL, the testbench, the models and the flow of every level are complete, and every
-level is built to GDS. The bank passes the full sign-off (SIGNOFF PASS, runs/). The
-sequencer and the top have had one full sign-off run each, and their misses stand in
-`signoff/pending` with their figures and causes. The top was built on the partitions'
-interim views in a scratch folder and has not yet been rebuilt by `make` in one go. The RTL is not frozen yet: the top's
-first pass shows that the port wake terms of the root gates, clocked at the clock root,
-miss their gating check (see runs/), and the fix may need an RTL change.
+Every level is built to GDS by `make` and has a full sign-off run on record (runs/). The
+bank passes the sign-off (SIGNOFF PASS). The sequencer misses hold by 1.8 ps on four
+command inputs. The top misses the gating check of three root gates' die-port wake terms
+by up to 0.097 ns, and hold by 7.9 ps on the partial-write inputs. These misses stand in
+`signoff/pending` with their causes.
+
+## RTL freeze
+
+The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a
+failing test. The wake terms keep their same-cycle path from the die ports, since the
+interface specifies that a transfer which wakes a partition waits exactly one cycle. The
+first pass missed their gating check by up to 0.18 ns at the tree estimate, and the split
+of each enable's last OR before placement brought that to +0.024 ns. The remaining miss
+after routing lies in the wires and the four-input OR of the command valids, and is to be
+closed in the layout.
+
+| level | cells, synthesized | cells, placed and routed | cell area (um2) | die (um) | core (um) | utilization |
+|---|---|---|---|---|---|---|
+| rsq_bank | 15,842 | 21,579 | 2,999 | 84.618 x 95.04 | 82.458 x 92.88 | 54.6% (target 53%) |
+| rsq_seq | 17,959 | 24,091 | 4,029 | 83.214 x 95.04 | 81.054 x 92.88 | 56.4% (target 54%) |
+| rsq_top | 7,013 | 12,500 | 1,881 | 282.47 x 208.17 | 280.31 x 206.01 | 73.0% with the partitions |
+
+The placed figures of the partitions are the sign-off command's counts. The top's are
+counted on its final database without fillers, taps and the partitions' cells.
 
 Known open items:
 
@@ -61,8 +78,16 @@ Known open items:
 - The four-state run on netlists starts unreset data registers from four start states
   (zeros, ones, two seeds) rather than X, since gate-level X pessimism at reconvergent
   decode otherwise reports unknowns that cannot occur. The RTL run is fully four-state.
-- Flat timing of the three levels (`scripts/flat_sta.tcl`) and the idle power check on the
-  final netlists need all three sign-off runs, and are listed under Status in runs/.
+- Flat timing fails on the first-pass netlists (func/SS setup -0.201 ns, FF hold
+  -0.098 ns), and so does its port-register clock check: the bank copies' port registers
+  arrive up to 132 ps after the sequencer's (limit 60 ps), because the feeds to the far
+  banks are longer than the tree to the top's registers. On this pass's netlists flat
+  timing fails in the same two ways (func/SS setup -0.162 ns on the sequencer's wake
+  check, port-register clocks 148 ps apart), and the IR split passes (runs/).
+- The top's LVS fails: its GDS stream adds each partition's standard cells into the kit's
+  cells of the same name, so rsq_seq is not drawn as in its library (`signoff/pending`).
+- `make signoff` as a whole (every level rebuilt from a clean checkout, then all checks)
+  has not been run. Its steps have each been run on their own.
 
 
 ## Building and testing

@@ -18,9 +18,17 @@ row says `signoff`.
 | top, commit 99f5ef6 | rsq_top | placed (interim views) | +0.132 | 0 | | | | 1500 | 72.3% |
 | top, commit 99f5ef6 | rsq_top | routed, ECO, GDS | -0.085 | -0.221 | -0.098 | 0 | 0 | 1847 | 72.9% |
 | top, signoff --record | rsq_top | SIGNOFF FAIL (see record) | | | | | | | |
+| sequencer, commit c115a06 | rsq_seq | global route | +0.033 | 0 | +0.007 | 0 | | 4029 | 56.4% |
+| sequencer, commit c115a06 | rsq_seq | routed, ECO, GDS | +0.038 | 0 | +0.005 | 0 | 0 | 4029 | 56.4% |
+| sequencer, signoff --record | rsq_seq | SIGNOFF FAIL (hold -1.8 ps, pending) | +0.038 | 0 | -0.0018 | | 0 | 4029 | 56.4% |
+| top, commit c4f6124 | rsq_top | tree built | +0.020 | 0 | 0.000 | | | 1753 | 72.7% |
+| top, commit c4f6124 | rsq_top | global route | -0.195 | -0.569 | -0.048 | 0 | | 1812 | 72.8% |
+| top, commit c4f6124 | rsq_top | routed, ECO, GDS | -0.121 | -0.246 | +0.001 | 0 | 0 | | |
+| top, signoff --record | rsq_top | SIGNOFF FAIL (see record) | -0.097 | | -0.0079 | | | | |
 
 Records, newest first:
 
+- [2026-12-23-second-pass.md](2026-12-23-second-pass.md): the sequencer rebuilt and the top rebuilt by make, with their sign-off runs and the own checks
 - [2026-12-22-top-first-pass.md](2026-12-22-top-first-pass.md): the top to GDS and its first full sign-off run
 - [2026-12-22-seq-signoff.md](2026-12-22-seq-signoff.md): the sequencer to GDS and its first full sign-off run
 - [2026-12-22-bank-signoff.md](2026-12-22-bank-signoff.md): the bank to GDS, the ECO stage and its first passing sign-off

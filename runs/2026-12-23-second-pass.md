@@ -64,7 +64,11 @@ on it:
 | slack | setup -0.097 ns on 3 wake gating checks (cmd2_valid, pw0_valid, pw2_valid); hold -0.0079 ns on 307 partial-write inputs at FF |
 | clocks | 3 pclk clock pins at up to 96 ps (limit 60); 16 port registers, the event registers, up to 68 ps after the mean (limit 59) |
 | lvs | the top GDS draws rsq_seq differently from its library: the stream step adds each partition's standard cells into the kit's cells of the same name, so their shapes appear two or three times |
-| drc | see below |
+| drc | the same cell difference; the deck ran on 122 of the die's 609 windows and left no judged marker |
+| levels | the bank's GDS file was written again by its finishing stage and has no run of its own yet; the sequencer's run fails |
+
+SIGNOFF FAIL: 24 groups passed; drc, lvs and levels failed, slack and clocks open (their
+misses stand in `signoff/pending`). The run took 37 minutes, most of it the deck.
 
 Before and after, from the sign-off runs:
 
@@ -93,3 +97,15 @@ went on to detailed routing as `flow/grt_top.tcl` allows.
   paths behind the difference have not been read yet), func/FF hold -0.004 ns (sequencer to bank 2);
   shift mode passes at both corners. The port-register clock check fails: bank 3's port
   registers arrive 148 ps after the sequencer's at SS (101 ps at FF), limit 60 ps.
+- Idle power, `make idle_power` on this pass's final netlists with their typical
+  parasitics: PASS, 1.092 mW idle against 43.80 mW under the workload, 2.5% (limit 15%).
+- `make ci` on a clean clone of commit a5c27f3 with an empty HOME: 10 passed, 837 s.
+
+## Not done in this pass
+
+- The stream step's fix (copy each partition GDS under its own cell mapping), and with
+  it LVS and the deck's cell check at the top.
+- The wake gating checks at the top, the sequencer's 1.8 ps and the top's 7.9 ps hold
+  misses, the three pclk clock pins, the event registers' port skew, and the feeds to
+  the far banks, which arrive up to 148 ps after the sequencer in flat timing.
+- A new sign-off run of the bank on its rewritten GDS file.

@@ -63,7 +63,12 @@ foreach line [split [read $file] \n] {
 close $file
 puts "eco: [dict size $drc_nets] nets with routing violations"
 
-if {$wns < 0 || $hold < 0.002 || $slew_misses > 0 || [dict size $slow_leaves] > 0 || [dict size $drc_nets] > 0} {
+# Hold is repaired to a margin of 15 ps. On the second pass the flow's fast-corner hold, on its
+# own extraction of the routed databases, read 6.8 ps (sequencer) and 8.9 ps (top) better than
+# the sign-off's on the same databases, and flat timing found hold inside a partition a few ps
+# worse than alone. The margin covers both.
+set hold_margin 15
+if {$wns < 0 || $hold < 1e-3 * $hold_margin || $slew_misses > 0 || [dict size $slow_leaves] > 0 || [dict size $drc_nets] > 0} {
   remove_fillers
   global_route -start_incremental
   split_clock_leaves $slow_leaves BUFx4_ASAP7_75t_L
@@ -80,7 +85,7 @@ if {$wns < 0 || $hold < 0.002 || $slew_misses > 0 || [dict size $slow_leaves] > 
     repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   }
   unset_dont_use {HB*_ASAP7_75t_L}
-  repair_timing -hold -hold_margin 4
+  repair_timing -hold -hold_margin $hold_margin
   set_dont_use {HB*_ASAP7_75t_L}
 
   # Unchanged cells are locked for the legalizer, so only new and resized cells move.

@@ -28,7 +28,7 @@ foreach macro {fakeregfile_128x64 fakeram7_64x28} {
 }
 if {$level eq "rsq_top"} {
   foreach partition $partitions {
-    lappend stream --lef $partition_build/$partition/$partition.lef --gds $partition_build/$partition/9_final.gds
+    lappend stream --lef $partition_build/$partition/$partition.lef --block $partition_build/$partition/9_final.gds
   }
 }
 exec {*}$stream >@ stdout 2>@ stderr

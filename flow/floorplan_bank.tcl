@@ -5,10 +5,12 @@ read_verilog $build_dir/1_synth.v
 link_design rsq_bank
 
 # CORE SIZE
-# The core is sized for the finished bank, with the scan flops, the spares and 15% for the tree
-# and repair, so placement starts below the target and ends near it.
+# The core is sized for the finished bank, with the scan flops, the spares and an allowance for
+# the tree, hold buffers and repair, so placement starts below the target and ends near it. The
+# second pass planned 2,873 um2 of cells on a 15% allowance and ended at 2,999 um2 with taps
+# (54.6% against 53%): the growth from the spared scan netlist to the routed bank was 20%.
 set target_utilization 0.53
-set growth 1.15
+set growth 1.20
 set spare_share 0.025
 set tap_share 0.008
 set areas [area_figures]
@@ -24,8 +26,13 @@ set min_band 12.0
 set row_height 0.27
 set site_width 0.054
 
-set core_height [expr {max(sqrt($core_area * 1.125), $stack_height + $halo + $min_band)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# Every partition has the same core height, so the top's rows line up across the banks and the
+# sequencer. It must leave the south band below the macro stacks.
+set partition_core_height 92.88
+set core_height [expr {round($partition_core_height / $row_height) * $row_height}]
+if {$core_height < $stack_height + $halo + $min_band} {
+  error "core height $core_height um leaves no south band below the macro stacks"
+}
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set margin 1.08
 initialize_floorplan -site $site_name \

@@ -7,9 +7,10 @@ link_design rsq_seq
 # CORE SIZE
 # Sized for the finished sequencer as the bank is. The core is exactly as tall as the bank's, so
 # the sequencer stands beside the two south banks with the crossbar north of it, and the width
-# takes the area that the netlist needs.
+# takes the area that the netlist needs. The second pass planned 3,828 um2 of cells on a 15%
+# allowance and ended at 4,029 um2 with taps (56.4% against 54%): its growth was 21%.
 set target_utilization 0.54
-set growth 1.15
+set growth 1.21
 set spare_share 0.025
 set tap_share 0.008
 set areas [area_figures]
@@ -68,7 +69,10 @@ $band_blockage setMaxDensity 50
 # From the north corners down, each side edge holds the pass control of the north bank, the
 # command ports where the channel meets the edge, and the pass control of the south bank beside
 # the south bank's own control pins. The drain head faces the crossbar north, and events, scan,
-# gate enables and status face the top's control south.
+# gate enables and status face the top's control south. The clock enters at the middle of the
+# north edge: the top's root gate for the sequencer stands at this pin, where the die-port
+# command valids that wake the gate meet, since the commands arrive at both die edges at the
+# channels' height, just above the sequencer's north edge.
 set west_commands [concat [bus_bits cmd_valid 0 1] [bus_bits cmd_ready 0 1] [bus_bits cmd_data 0 127]]
 set east_commands [concat [bus_bits cmd_valid 2 3] [bus_bits cmd_ready 2 3] [bus_bits cmd_data 128 255]]
 set command_top [expr {$die_height - 6.0}]
@@ -80,8 +84,12 @@ spread_pins $west_commands left $command_bottom $command_top
 spread_pins $east_commands right $command_bottom $command_top
 spread_pins [port_names ctl1_* sts1_*] left $south_control_bottom [expr {$command_bottom - 0.5}]
 spread_pins [port_names ctl3_* sts3_*] right $south_control_bottom [expr {$command_bottom - 0.5}]
-spread_pins [port_names drn_head_*] top [expr {0.3 * $die_width}] [expr {0.7 * $die_width}]
-spread_pins [port_names clk rst_n en_* seq_idle chain_done err* evt* scan_*] bottom 2.0 [expr {$die_width - 2.0}]
+set heads [port_names drn_head_*]
+set half [expr {[llength $heads] / 2}]
+spread_pins [lrange $heads 0 [expr {$half - 1}]] top [expr {0.25 * $die_width}] [expr {0.46 * $die_width}]
+spread_pins [lrange $heads $half end] top [expr {0.54 * $die_width}] [expr {0.75 * $die_width}]
+spread_pins clk top [expr {0.5 * $die_width}] [expr {0.5 * $die_width}]
+spread_pins [port_names rst_n en_* seq_idle chain_done err* evt* scan_*] bottom 2.0 [expr {$die_width - 2.0}]
 
 # TAPS
 set ::env(TAP_CELL_NAME) $tap_master

@@ -216,7 +216,8 @@ set pin_rules {
     {^(ctl1_|sts1_)} left 0.55 0.74
     {^(ctl3_|sts3_)} right 0.55 0.74
     {^drn_head_} top 0.2 0.8
-    {^(clk|rst_n|en_|seq_idle|chain_done|err|evt|scan_)} bottom 0.0 1.0
+    {^clk$} top 0.45 0.55
+    {^(rst_n|en_|seq_idle|chain_done|err|evt|scan_)} bottom 0.0 1.0
   }
 }
 set rules [string map [list COMMAND_WEST [list $command_west]] [dict get $pin_rules $level]]

@@ -23,3 +23,11 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline from the frozen RTL: the bank's final standard-cell area (2,999 um2), its taps and
+# its four staging macros (1,124 um2) at the specified 53% utilization, within one point
+# either way, on a core 92.88 um high with 1.08 um margins.
+[[goal]]
+figure = "die_area_um2"
+min = 8130
+max = 8440

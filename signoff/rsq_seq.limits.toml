@@ -23,3 +23,11 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline from the frozen RTL: the sequencer's final standard-cell area (4,029 um2), its taps
+# and its two descriptor macros (176 um2) at the specified 54% utilization, within one point
+# either way, on a core 92.88 um high with 1.08 um margins.
+[[goal]]
+figure = "die_area_um2"
+min = 8105
+max = 8410

@@ -74,3 +74,10 @@ load_ff = 5
 [[goal]]
 figure = "bench_beats_per_cycle"
 min = 3.5
+
+# Outline ceiling: two banks and the sequencer side by side at their largest permitted
+# outlines, two plain channels of 12 um and the 4 um edge strips, by two banks and one
+# channel in height.
+[[goal]]
+figure = "die_area_um2"
+max = 62700

@@ -340,10 +340,14 @@ module rsq_tb;
     int         evt_run [4];
     longint     ready_due [4][$];
     longint     beats_in_reset;
+    longint     cmds_in_reset;
 
     always @(negedge clk) begin
         if (!rst_n && drn_valid)
             beats_in_reset++;
+        for (int c = 0; c < 4; c++)
+            if (!rst_n && cmd_valid[c] && cmd_ready[c])
+                cmds_in_reset++;
         for (int c = 0; c < 4; c++) begin
             if (!rst_n) begin
                 evt_run[c] = 0;
@@ -400,6 +404,7 @@ module rsq_tb;
         evt_log_core = 0;
         ready_watch = '0;
         beats_in_reset = 0;
+        cmds_in_reset = 0;
         for (int c = 0; c < 4; c++)
             evt_run[c] = 0;
         watch_bank = '0;

@@ -1269,7 +1269,10 @@ class rsq_tb_suite extends rsq_tb_lib;
         apb_expect(REG_DRN_CREDIT, 32'd8, 32'h3F, 1'b0);
         drained_before_burst = total_beats;
 
-        // core reset with passes queued and prefetched at every bank
+        // Core reset of the minimum length, with passes queued and prefetched at every bank.
+        // The reserved opcodes that the reset offers are taken while ready is still high, so
+        // their errors are in flight when the reset begins. They must leave no error bit and
+        // no event, and the first program's DESC and writes are offered in the first cycle.
         u_l2.delay = 20;
         fork
             queue_burst(0, 10, 0, 1'b1, 1'b0);
@@ -1280,13 +1283,18 @@ class rsq_tb_suite extends rsq_tb_lib;
         wait_cycles(30);
         if (total_beats - drained_before_burst > 100)
             fail("the slow passes ended before the core reset met them");
-        core_reset(40, 1'b0);
+        cmds_in_reset = 0;
+        core_reset(4, 1'b0);
+        if (cmds_in_reset == 0)
+            fail("no command taken after rst_n fell, so no error was in flight at the minimum-length reset");
         u_l2.delay = 1;
         program_slots.delete();
         for (int k = 0; k < 4; k++)
             program_slots.push_back(rotated_chain(k, k, 64));
         run_program();
         wait_all_done(5000);
+        apb_poll(REG_CORE_STATUS, 32'h0, 32'h1, 40);
+        apb_expect(REG_ERR_STATUS, 32'h0, 32'hFFFFFFFF, 1'b0);
 
         // A reserved opcode taken one to seven cycles before rst_n falls. Its error bit is lost
         // or cleared with the core state, and no event for it follows the reset.

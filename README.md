@@ -23,7 +23,7 @@ Run records are in [runs/](runs/README.md).
 | core clock, SS 0.63 V 100 C | 1.176 ns, 35/8 ps uncertainty | bank +0.047 / +0.001 ns (SIGNOFF PASS); sequencer +0.038 / -0.0018 ns; top -0.097 / -0.0079 ns (setup / hold) | `signoff run` per level, runs/2026-12-23-second-pass.md |
 | throughput, four interleaved chains | at least 3.5 beats/cycle | 3.565 | bench `workload` (`make sim`; sign-off figure `bench_beats_per_cycle`) |
 | bench at every level | all runs pass | 11 of 11 runs pass at each level | `make ci`, commit a53f2fe (579 s, clean clone) |
-| mutants | 26/30 and 14/20 | bank 30/30, 20/20; sequencer 30/30, 20/20; top 27/30, 20/20 | `make ci`, commit a53f2fe |
+| mutants | 26/30 and 14/20 | bank 30/30, 20/20; sequencer 30/30, 20/20; top 27/30, 20/20 | `make ci`, commit a53f2fe; the same at commit 55d4010 (`signoff run ... --only mutants`) |
 | coverage | 90% of lines and branches | 100% and 100% | `make ci`, commit a53f2fe |
 | cells, synthesized | bank 21,000, sequencer 19,000, top 14,000 (est.) | 15,842; 17,959; 7,013 | `make synth`, this commit |
 | placed WNS at SS | no worse than -0.059 ns | bank +0.090, sequencer +0.075, top +0.132 | `make place`, runs/ |
@@ -67,10 +67,21 @@ counted on its final database without fillers, taps and the partitions' cells.
 
 Known open items:
 
-- Three top-level mutants survive (the step queue's `next_full` and `err_q` losing their
-  resets, hidden by resets of the specified minimum length, and bank 3's root gate held
-  open, which no port shows). The mutant bars are met. The idle power check sees the
-  third.
+- Three top-level mutants survive, and no test within the specification can show them
+  at a port. The mutant bars are met.
+  - Step generator 0's prefetch flag `next_full` and the ERR_STATUS pulse register
+    `err_q`, each without its reset. The reset run takes a core reset of the 4-cycle
+    minimum while every prefetch flag is set and errors are in flight, and either
+    register still clears two cycles before that reset ends, because the registers
+    feeding it are reset. A 2-cycle core reset, half the minimum, shows the `err_q`
+    mutant as a stale ERR_STATUS bit.
+  - Bank 3's root gate held open through its test enable. A bank reports idle only when
+    no register of it would change, so the extra edges change nothing, and
+    `BANK3_STATUS[3]` shows the gate's enable rather than its clock. The bench probes
+    nothing inside the design. The idle power check sees this mutant.
+
+  With each of the three patched into a scratch copy, every bench run gave the same
+  port values in every cycle as the unchanged design.
 - Change A as drawn misses setup by 0.371 ns at the placement estimate, because the win is
   decided in the cycle that drives the pipeline hold. Registering the eighth loss is the
   planned fix. The respin bench run with ingress and pass writes to one buffer is not

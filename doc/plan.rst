@@ -462,11 +462,13 @@ Clocks and clock gating
 
 ``clk`` (850 MHz) enters at the south edge and feeds the top's clock root, six root
 gates ``rsq_icg`` (one for each bank, one for the sequencer, one for the top's spine
-and drain) and the always-on registers, which stay on the ungated clock. Each gate's
-output is the ``clk`` pin of its partition or the root of the top datapath's tree.
-Each partition builds its tree below its gate, and the top balances the partitions'
-mean leaf arrival with that of the top's registers. ``pclk`` (100 MHz, asynchronous)
-exists only in the top and clocks the APB slave.
+and drain) and the always-on registers, which stay on the ungated clock. The top
+datapath's gate stands at the clock root. Each partition's gate stands at that
+partition's ``clk`` pin, at the end of an ungated feed from the root, and its output is
+the partition's ``clk`` pin. Each partition builds its tree below its gate, and the top
+balances each feed so that the partition's port registers see the edge at the mean
+arrival of the top's registers (see the wake budget below). ``pclk`` (100 MHz,
+asynchronous) exists only in the top and clocks the APB slave.
 
 A gate's final enable is formed in the always-on control from these terms:
 
@@ -514,9 +516,73 @@ cycle in which the enable was high.
   port register, so that cycle holds the sequencer's gate as well.
 
 With no chain outstanding, only the always-on registers, the gate latches, the
-reset synchronizers and the APB side are clocked. This is what the idle
+partition feeds, the reset synchronizers and the APB side are clocked. This is what the idle
 limit of 15% of full-load standard-cell power rests on. A script of ours measures it
 on the final netlists.
+
+Wake budget
+-----------
+
+A gate's clock-gating check ends at the gate's own clock pin, while the die ports' 470 ps
+count from the mean clock arrival at the top's registers. A wake term therefore has one
+period, less the port delay, the uncertainty, the gate's setup, and the time by which the
+gate sees the edge before that mean. On the second pass all six gates stood at the clock
+root. In the top's sign-off run of that pass (commit d83f6c1) the sequencer's gate saw the
+edge at 0.064 ns against a mean-arrival reference of 0.384 ns at the slow corner, and the
+wake term from ``cmd2_valid`` took 0.41 ns through the port buffer, 274 um of wire, an
+``OR4x1`` of the four command valids (137 ps) and the last ``OR2``, for a slack of
+-0.097 ns. Flat timing read -0.162 ns, because there the reference register is a bank
+register, and the banks' registers then arrived up to 0.15 ns after the top's.
+
+We weighed two fixes, in ns at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item
+     - second pass, gates at the root
+     - A, gate at the partition's ``clk`` pin
+     - B, registered wake term
+   * - time the gate sees the edge before the mean
+     - 0.32
+     - 0.27 (insertion 0.24 and the gate)
+     - a flop at the port sees the mean
+   * - time left for the wake term
+     - 0.31
+     - 0.36
+     - 0.62, a whole cycle less the budget
+   * - sequencer wire, port to gate
+     - 274 um, 0.16
+     - 150 um, 0.10 (gate at the north edge)
+     - unchanged, on the next cycle
+   * - sequencer logic
+     - 0.23 (``OR4x1``, buffer, ``OR2``)
+     - 0.14 (``NOR2``, ``NAND2``, ``OR2``)
+     - one flop and the ``OR2``
+   * - slack *(est.)*
+     - -0.10
+     - +0.10
+     - +0.4
+   * - cost
+     -
+     - the feeds run ungated, about 25 uW
+     - wake latency of two cycles, an interface, model and bench change
+
+We chose A, since it keeps the specified one-cycle wake. The sequencer's ``clk`` pin moves
+to the middle of its north edge, where the command valids from both die edges meet above
+the sequencer, and the four-input OR of the valids becomes two ``NOR2`` and a ``NAND2``.
+The bank gates gain most, since their partial-write ports lie beside their ``clk`` pins
+(153 um of wire instead of 307). At the tree stage on the second-pass partitions the bank
+gates met their checks by 43 to 66 ps.
+
+The feeds are balanced at the tree stage. Each partition's port registers see the edge at
+its ``clk`` pin plus its insertion delay, which each abstract view writes (the mean clock
+arrival at the partition's port registers at that view's corner). Delay buffers go ahead
+of the top's own tree until the latest partition lies within 12 ps of the top's mean, and
+then at the start of each feed that is still early. The top datapath's gate is moved onto
+the ungated tree where its registers land at the mean of the other registers, since it
+clocks most of the top's registers.
 
 Resets
 ======
@@ -747,7 +813,7 @@ channels of 10.10 um.
   command ports from the die edge to the sequencer, because the top can cross a
   partition only on M7, which runs vertically.
 - The centre column between the banks is 105.2 um wide. From the south it holds the
-  clock root, the six root gates, the always-on control, the APB block and the event
+  clock root, the top datapath's root gate, the always-on control, the APB block and the event
   registers (a band of 14.9 um), then the sequencer (18.89 to 113.93 um), then the
   spine registers and crossbar just above the channels, then the drain with its
   north-edge registers and the L2 credit counter (90.2 um above the sequencer in all).

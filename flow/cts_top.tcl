@@ -1,12 +1,19 @@
 # TOP CLOCK NETS
-# The root gates stand at the clock root and each drives its partition over a buffered feed.
 # Left to itself, the tree builder balances the gated branches against each other and strung
 # 164 delay buffers (about 1 ns) ahead of the root gates. The top's tree is therefore built on
 # its named nets: the clock ports and the nets behind the top's own gates, and never the
-# partition feeds, which balance against the partitions' views instead.
+# partition feeds, which are taken off the clk port for the build and then balanced against the
+# partitions' views.
 rename clock_tree_synthesis build_clock_tree
 proc clock_tree_synthesis {args} {
   set block [ord::get_db_block]
+  set clock_net [[$block findBTerm clk] getNet]
+  set feed_root [[$block findInst clkbuf_feed_root] findITerm A]
+  if {[$feed_root getNet] ne $clock_net} {
+    error "the partition feeds do not start on the clk port"
+  }
+  $feed_root disconnect
+
   set nets {}
   foreach inst [$block getInsts] {
     foreach pin {CLK GCLK} {
@@ -21,6 +28,9 @@ proc clock_tree_synthesis {args} {
           set feed 1
         }
       }
+      if {[string match clknet_feed_* [$net getName]]} {
+        set feed 1
+      }
       if {!$feed} {
         dict set nets [$net getName] 1
       }
@@ -30,6 +40,8 @@ proc clock_tree_synthesis {args} {
   buffer_scan_hops
   build_clock_tree {*}$args -clk_nets [dict keys $nets]
   tap_local_gates
+  balance_feeds $feed_root
+  balance_port_leaves
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   split_clock_leaves [slow_clock_sinks 55] BUFx4_ASAP7_75t_L
@@ -133,6 +145,9 @@ proc registers_below {net} {
 # The net of the clock port that reaches a pin through buffers alone, or NULL behind a gate.
 proc ungated_source {iterm} {
   set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
   while {[llength [$net getBTerms]] == 0} {
     set driver ""
     foreach pin [$net getITerms] {
@@ -144,18 +159,18 @@ proc ungated_source {iterm} {
       return NULL
     }
     set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return NULL
+    }
   }
   return $net
 }
 
-proc tap_local_gates {} {
+# Taps: outputs of the ungated tree's buffers whose nets reach registers and buffers only, each
+# with its arrival and place.
+proc register_taps {} {
   set block [ord::get_db_block]
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival clk slow]
   set clock_net [[$block findBTerm clk] getNet]
-
-  # Taps: outputs of the ungated tree's buffers whose nets reach registers and buffers only.
   set taps {}
   foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -178,48 +193,313 @@ proc tap_local_gates {} {
     }
     lappend taps [list $net [get_property [sta_pin $output] arrival_max_rise] {*}[pin_xy $output]]
   }
+  return $taps
+}
 
+# The tap whose arrival, with 0.3 ps for each um of wire to the load, lands nearest the target.
+proc nearest_tap {taps iterm target {reach 1e9}} {
+  lassign [pin_xy $iterm] x y
+  set best ""
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    if {$distance > $reach} {
+      continue
+    }
+    set landed [expr {$arrival + 0.3 * $distance}]
+    if {$best eq "" || abs($landed - $target) < abs($best_landed - $target)} {
+      set best $net
+      set best_landed $landed
+    }
+  }
+  if {$best eq ""} {
+    error "no tap on the register tree for [[$iterm getInst] getName]"
+  }
+  return [list $best $best_landed]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $iterms])}]
+}
+
+# The top datapath's gate goes first, against the mean of the ungated registers, since its
+# registers are most of the top's. Other gates take a tap within 150 um, and a gate more than
+# 15 um from its tap gets a buffer of its own beside it: two gates tapped 90 um away read 151 ps
+# of clock slew.
+proc tap_local_gates {} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set clock_net [[$block findBTerm clk] getNet]
+  set gates {}
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_icg_* [$inst getName]]} {
-      continue
+    if {[string match ICG* [[$inst getMaster] getName]] && [ungated_source [$inst findITerm CLK]] eq $clock_net} {
+      lappend gates $inst
     }
+  }
+  set top_gate [$block findInst u_icg_top.u_cell]
+  set gates [concat [list $top_gate] [lsearch -all -inline -not -exact $gates $top_gate]]
+  set buffer_delay 22.0
+
+  foreach inst $gates {
+    set taps [register_taps]
+    set entry [lindex [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    lappend taps [list $clock_net [get_property [sta_pin $entry] arrival_max_rise] {*}[pin_xy $entry]]
     set clock_iterm [$inst findITerm CLK]
-    if {[ungated_source $clock_iterm] ne $clock_net} {
-      continue
-    }
-    set clock_pin [sta_pin $clock_iterm]
     set registers [registers_below [[$inst findITerm GCLK] getNet]]
     if {[llength $registers] == 0} {
       continue
     }
-    set sum 0.0
-    foreach iterm $registers {
-      set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}]
+    if {$inst eq $top_gate} {
+      set below [dict create]
+      foreach iterm $registers {
+        dict set below $iterm 1
+      }
+      set others {}
+      foreach pin [all_registers -edge_triggered -rise_clock clk -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && ![dict exists $below $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+          lappend others $iterm
+        }
+      }
+      set mean [mean_arrival $others]
+    } else {
+      set mean [mean_clock_arrival clk slow]
     }
-    set branch [expr {$sum / [llength $registers] - [get_property $clock_pin arrival_max_rise]}]
+    set branch [expr {[mean_arrival $registers] - [get_property [sta_pin $clock_iterm] arrival_max_rise]}]
     set target [expr {$mean - $branch}]
 
-    # Nearest arrival to the target, with 0.3 ps for each um of wire to the gate.
+    set reach [expr {$inst eq $top_gate ? 1e9 : 150.0}]
+    lassign [nearest_tap $taps $clock_iterm $target $reach] best best_arrival
     lassign [pin_xy $clock_iterm] x y
-    set best ""
+    set distance 0.0
     foreach tap $taps {
-      lassign $tap net arrival tap_x tap_y
-      set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-      set cost [expr {abs($arrival - $target) + 0.3 * $distance}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-        set best_arrival $arrival
+      if {[lindex $tap 0] eq $best} {
+        set distance [ord::dbu_to_microns [expr {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)}]]
       }
     }
-    if {$best eq ""} {
-      error "no tap on the register tree for [$inst getName]"
-    }
     $clock_iterm disconnect
-    $clock_iterm connect $best
-    puts [format "cts: gate %s (%d registers, branch %.0f ps) moved to %s at %.0f ps, target %.0f ps" \
-      [$inst getName] [llength $registers] $branch [$best getName] $best_arrival $target]
+    if {$distance > 15.0} {
+      lassign [nearest_tap $taps $clock_iterm [expr {$target - $buffer_delay}] $reach] best best_arrival
+      set name clkbuf_gate_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $best
+      [$buffer findITerm Y] connect $output
+      $clock_iterm connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set best_arrival [expr {$best_arrival + $buffer_delay}]
+    } else {
+      $clock_iterm connect $best
+    }
+    estimate_parasitics -placement
+    puts [format "cts: gate %s (%d registers, branch %.0f ps) moved to %s at %.0f ps, target %.0f ps, %.0f um away" \
+      [$inst getName] [llength $registers] $branch [$best getName] $best_arrival $target $distance]
   }
+}
+
+# PARTITION FEEDS
+# A partition's port registers must see the clock at the top's mean register arrival. Their
+# arrival is that of the partition's clk pin, read with the feeds back on the clk port, plus the
+# partition's insertion delay from its views. The later side is then held back by delay buffers,
+# one at a time: the top's tree behind the clk port where the latest partition lies beyond the
+# top's mean, and each feed that lands early at the feed's start.
+proc partition_insertion {master corner} {
+  global partition_build
+  set file $partition_build/$master/${master}_${corner}_insertion.txt
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {^([0-9.]+) ps} $text -> value]} {
+    error "$file holds no insertion delay"
+  }
+  return $value
+}
+
+proc partition_arrivals {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_seq} {
+    set master [[[$block findInst $partition] getMaster] getName]
+    dict set arrivals $partition [expr {[get_property [get_pins $partition/clk] arrival_max_rise] + [partition_insertion $master slow]}]
+  }
+  return $arrivals
+}
+
+# Puts a delay buffer between a net and the given loads, beside the first load.
+proc insert_delay {net loads name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  lassign [pin_xy [lindex $loads 0]] x y
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc balance_feeds {feed_root} {
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm clk] getNet]
+  set_propagated_clock [all_clocks]
+  $feed_root connect $clock_net
+  set tolerance 12.0
+  set limit 16
+
+  # Top's tree behind the clk port
+  for {set index 0} {1} {incr index} {
+    set arrivals [partition_arrivals]
+    set mean [mean_clock_arrival clk slow]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    if {$latest - $mean <= $tolerance} {
+      break
+    }
+    if {$index == $limit} {
+      error [format "cts: the top's registers are still %.0f ps before the latest partition" [expr {$latest - $mean}]]
+    }
+    set loads [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] && $iterm ne $feed_root ? $iterm : [continue]}}]
+    insert_delay $clock_net $loads clkbuf_root_delay_$index
+    puts [format "cts: top mean %.0f ps, latest partition %.0f ps, delay buffer %d ahead of the top's tree" $mean $latest $index]
+  }
+
+  # Each feed at its start
+  foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_seq} {
+    for {set index 0} {1} {incr index} {
+      set arrival [dict get [partition_arrivals] $partition]
+      set mean [mean_clock_arrival clk slow]
+      if {$mean - $arrival <= $tolerance} {
+        break
+      }
+      if {$index == $limit} {
+        error [format "cts: %s is still %.0f ps early after %d delay buffers" $partition [expr {$mean - $arrival}] $limit]
+      }
+      set first [[$block findInst clkbuf_feed_${partition}_0] findITerm A]
+      insert_delay [$first getNet] [list $first] clkbuf_feed_${partition}_delay_$index
+    }
+  }
+
+  set arrivals [partition_arrivals]
+  set mean [mean_clock_arrival clk slow]
+  dict for {partition arrival} $arrivals {
+    puts [format "cts: %s port registers at %.0f ps, top mean %.0f ps, difference %+.0f ps" $partition $arrival $mean [expr {$arrival - $mean}]]
+  }
+}
+
+# PORT REGISTER LEAVES
+# The tree builder left the top's registers about 100 ps apart, with the always-on event
+# registers last, and the registers on port paths must lie within 5% of the period (59 ps) of
+# the mean. A leaf whose port registers land more than 25 ps from the mean is fed from the tap
+# within 50 um whose arrival moves them nearest the mean.
+proc top_port_registers {} {
+  set flops [dict create]
+  foreach pin [all_registers -edge_triggered -rise_clock clk -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [string range $name 0 [string last / $name]-1]
+    if {[string first / $cell] < 0 && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      dict set flops $cell $pin
+    }
+  }
+  set starts [lmap port [all_inputs] {expr {[regexp {^(clk|pclk|scan_)} [get_full_name $port]] ? [continue] : $port}}]
+  set ends [lmap port [all_outputs] {expr {[regexp {^scan_} [get_full_name $port]] ? [continue] : $port}}]
+  set found [dict create]
+  foreach pin [concat [get_fanout -from $starts -endpoints_only -flat] [get_fanin -to $ends -startpoints_only -flat]] {
+    set name [get_full_name $pin]
+    set cell [string range $name 0 [string last / $name]-1]
+    if {[dict exists $flops $cell] && ![regexp {/(SI|SE)$} $name]} {
+      dict set found $cell [dict get $flops $cell]
+    }
+  }
+  return [dict values $found]
+}
+
+# The net above a clock net's buffers: the clock port's or a gate's output.
+proc clock_root {net} {
+  while {1} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Taps below one root, so that a leaf never leaves its gate's branch: outputs of trunk buffers,
+# whose nets drive buffers only.
+proc branch_taps {root} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [[$inst findITerm A] getNet] eq "NULL"} {
+      continue
+    }
+    set clean 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![string match BUF* [$master getName]]} {
+        set clean 0
+      }
+    }
+    if {$clean && [clock_root [[$inst findITerm A] getNet]] eq $root} {
+      lappend taps [list $net [get_property [sta_pin $output] arrival_max_rise] {*}[pin_xy $output]]
+    }
+  }
+  return $taps
+}
+
+proc balance_port_leaves {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  set leaves [dict create]
+  foreach pin [top_port_registers] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend leaves [[$driver getInst] getName] [expr {[get_property $pin arrival_max_rise] - $mean}]
+    }
+  }
+  set moved 0
+  dict for {name offsets} $leaves {
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {abs($offset) <= 25.0} {
+      continue
+    }
+    set leaf [$block findInst $name]
+    set input [$leaf findITerm A]
+    set own [[$leaf findITerm Y] getNet]
+    set candidates [lmap tap [branch_taps [clock_root [$input getNet]]] {expr {[lindex $tap 0] ne $own ? $tap : [continue]}}]
+    set target [expr {[get_property [sta_pin $input] arrival_max_rise] - $offset}]
+    if {[catch {nearest_tap $candidates $input $target 50.0} found]} {
+      continue
+    }
+    lassign $found best landed
+    if {$best eq [$input getNet] || abs($landed - $target) > abs($offset) - 10.0} {
+      continue
+    }
+    $input disconnect
+    $input connect $best
+    incr moved
+    puts [format "cts: leaf %s (%d port registers, %+.0f ps from the mean) fed from %s at %.0f ps, target %.0f ps" \
+      $name [llength $offsets] $offset [$best getName] $landed $target]
+  }
+  puts "cts: $moved port register leaves moved"
 }
 
 source flow/clock_leaves.tcl

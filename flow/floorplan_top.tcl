@@ -213,12 +213,44 @@ if {[llength $unplaced] > 0} {
 }
 
 # WAKE TERMS
-# A root gate sees the clock about 0.35 ns before the mean register arrival that the die ports'
-# 470 ps count from, so a port's wake term has about 0.3 ns to cross the die to its gate.
-# Synthesis folded each wake term into one wide OR with the gate's other terms, on a slow input
-# of an OR4x1 (151 ps at the slow corner) or behind an OR5. Each enable's last OR is split so the
-# term that comes from a die port enters a two-input OR right before the gate.
+# A partition's root gate sees the clock one partition insertion delay (about 0.25 ns) before the
+# mean register arrival that the die ports' 470 ps count from, so a port's wake term has about
+# 0.4 ns to reach its gate. Synthesis folded each wake term into one wide OR with the gate's
+# other terms, on a slow input of an OR4x1 (151 ps at the slow corner) or behind an OR5. Each
+# enable's last OR is split so the term that comes from a die port enters a two-input OR right
+# before the gate, and the sequencer's OR4x1 of the four command valids (137 ps) becomes two
+# NOR2 and a NAND2.
 source flow/wake_terms.tcl
+
+proc rebuild_port_or {net name} {
+  set block [ord::get_db_block]
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$driver eq "" || ![string match OR4x* [[[$driver getInst] getMaster] getName]]} {
+    return
+  }
+  set gate [$driver getInst]
+  set inputs [lmap pin {A B C D} {[$gate findITerm $pin] getNet}]
+  if {[llength [lsearch -all -exact [lmap input $inputs {llength [$input getBTerms]}] 0]] > 0} {
+    return
+  }
+  set library [ord::get_db]
+  set first [odb::dbInst_create $block [$library findMaster NOR2x2_ASAP7_75t_SL] ${name}_wake_nor0]
+  set second [odb::dbInst_create $block [$library findMaster NOR2x2_ASAP7_75t_SL] ${name}_wake_nor1]
+  set last [odb::dbInst_create $block [$library findMaster NAND2x2_ASAP7_75t_SL] ${name}_wake_nand]
+  set first_net [odb::dbNet_create $block ${name}_wake_nor0_net]
+  set second_net [odb::dbNet_create $block ${name}_wake_nor1_net]
+  odb::dbInst_destroy $gate
+  [$first findITerm A] connect [lindex $inputs 0]
+  [$first findITerm B] connect [lindex $inputs 1]
+  [$second findITerm A] connect [lindex $inputs 2]
+  [$second findITerm B] connect [lindex $inputs 3]
+  [$first findITerm Y] connect $first_net
+  [$second findITerm Y] connect $second_net
+  [$last findITerm A] connect $first_net
+  [$last findITerm B] connect $second_net
+  [$last findITerm Y] connect $net
+  puts "floorplan: $name port OR4 rebuilt as NOR2, NOR2, NAND2"
+}
 
 foreach name {u_icg_bank0 u_icg_bank1 u_icg_bank2 u_icg_bank3 u_icg_seq u_icg_top} {
   set driver [[$block findInst $name.u_cell] findITerm ENA]
@@ -266,6 +298,7 @@ foreach name {u_icg_bank0 u_icg_bank1 u_icg_bank2 u_icg_bank3 u_icg_seq u_icg_to
   odb::dbInst_destroy $gate
   [$last findITerm Y] connect $output
   puts "floorplan: $name enable split, [[lindex $late 0] getName] into ${name}_wake_or"
+  rebuild_port_or [lindex $late 0] $name
 }
 
 # PORT BUFFERS
@@ -296,40 +329,40 @@ set ::env(MACRO_ROWS_HALO_Y) $halo
 source $platform_dir/openRoad/tapcell.tcl
 
 # ROOT GATES
-# The six root gates stand in a row just above the clk pin, on the ungated clock, beside the
-# always-on control that drives their enables. Each takes the first site clear of the taps.
-set clock_pin [[$block findBTerm clk] getBBox]
-set root_x [ord::dbu_to_microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
-set root_y [expr {$margin + 3.0}]
-set site_y [ord::microns_to_dbu [expr {$margin + round(($root_y - $margin) / $row_height) * $row_height}]]
-set row_orient ""
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] == $site_y} {
-    set row_orient [$row getOrient]
+# The top datapath's gate stands in a row just above the clk pin, on the ungated clock, beside
+# the always-on control that drives its enable. Each partition's gate stands at that partition's
+# clk pin, at the end of its feed, so it sees the clock one partition insertion delay before the
+# partition's registers and lies near the die ports whose wake terms it takes.
+proc place_in_row {inst x y taken_name} {
+  upvar $taken_name taken
+  global margin row_height site_width
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set site [ord::microns_to_dbu $site_width]
+  set site_y [ord::microns_to_dbu [expr {$margin + round(($y - $margin) / $row_height) * $row_height}]]
+  set x [ord::microns_to_dbu [expr {$margin + round(($x - $margin) / $site_width) * $site_width}]]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box yMin] == $site_y && [$box xMin] <= $x && $x + $width <= [$box xMax]} {
+      set row $candidate
+    }
   }
-}
-if {$row_orient eq ""} {
-  error "no row at the root gates' height"
-}
-set taken {}
-foreach inst [$block getInsts] {
-  if {[$inst isPlaced] && [[$inst getBBox] yMin] == $site_y} {
-    lappend taken [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  if {$row eq ""} {
+    error "no row under [$inst getName] at ([format %.2f $x] um, [format %.2f $y] um)"
   }
-}
-set gates {u_icg_bank1 u_icg_bank0 u_icg_seq u_icg_top u_icg_bank2 u_icg_bank3}
-set site [ord::microns_to_dbu $site_width]
-set x [ord::microns_to_dbu [expr {$margin + round(($root_x - 5.0 - $margin) / $site_width) * $site_width}]]
-foreach name $gates {
-  set gate [$block findInst $name.u_cell]
-  if {$gate eq "NULL"} {
-    error "no root gate $name.u_cell"
+  if {![info exists taken($site_y)]} {
+    set taken($site_y) {}
+    foreach other [$block getInsts] {
+      if {[$other isPlaced] && [[$other getBBox] yMin] == $site_y} {
+        lappend taken($site_y) [list [[$other getBBox] xMin] [[$other getBBox] xMax]]
+      }
+    }
   }
-  set width [[$gate getMaster] getWidth]
   set moved 1
   while {$moved} {
     set moved 0
-    foreach span $taken {
+    foreach span $taken($site_y) {
       lassign $span x0 x1
       if {$x < $x1 && $x + $width > $x0} {
         set x [expr {$x1 + $site}]
@@ -337,46 +370,88 @@ foreach name $gates {
       }
     }
   }
-  $gate setOrient $row_orient
-  $gate setLocation $x $site_y
-  $gate setPlacementStatus FIRM
-  lappend taken [list $x [expr {$x + $width}]]
-  set x [expr {$x + $width + 2 * $site}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $site_y
+  $inst setPlacementStatus FIRM
+  lappend taken($site_y) [list $x [expr {$x + $width}]]
 }
 
+set clock_pin [[$block findBTerm clk] getBBox]
+set root_x [ord::dbu_to_microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
+set root_y [ord::dbu_to_microns [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]]
+place_in_row [$block findInst u_icg_top.u_cell] [expr {$root_x - 1.0}] [expr {$margin + 3.0}] taken
+
 # PARTITION CLOCK FEEDS
-# A root gate drives one partition clock pin, a net that the tree builder skips for its single
-# sink. Each such net gets a chain of large buffers, one for every 45 um of its length, which
-# placement spreads along the way from the gate to the pin.
+# Each partition's feed runs on the ungated clock from a root buffer beside the clk pin to its
+# gate, along the south band, up the side gap beside the sequencer and along the channel, since
+# the clock layers cannot cross a partition. A large buffer stands every 45 um of the way; left
+# to placement, the buffers gathered at the gate and the root buffer 200 um from the pin. The gate
+# drives the partition's clk pin, 1.5 um away. The tree stage balances each feed against the
+# partition's insertion delay.
 set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set feed_step 45.0
-foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_seq} {
-  set pin [[$block findInst $name] findITerm clk]
-  set net [$pin getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+set band_y [expr {$margin + 3.0}]
+set clock_net [[$block findBTerm clk] getNet]
+set feed_root [odb::dbInst_create $block $feed_master clkbuf_feed_root]
+set feed_root_net [odb::dbNet_create $block clknet_feed_root]
+$feed_root_net setSigType CLOCK
+[$feed_root findITerm A] connect $clock_net
+[$feed_root findITerm Y] connect $feed_root_net
+place_in_row $feed_root [expr {$root_x + 1.0}] $band_y taken
+
+# The point at a given length along a path of corners.
+proc point_along {corners along} {
+  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+    if {$x1 eq ""} {
+      break
     }
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$along <= $length} {
+      set fraction [expr {$length > 0 ? $along / $length : 0.0}]
+      return [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+    }
+    set along [expr {$along - $length}]
   }
-  if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    error "$name/clk is not driven by a root gate"
+  return [lrange $corners end-1 end]
+}
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_seq} {
+  set gate [$block findInst u_icg_[string range $name 2 end].u_cell]
+  set partition_clock [[[$block findInst $name] findITerm clk] getNet]
+  if {$gate eq "NULL" || [[$gate findITerm GCLK] getNet] ne $partition_clock} {
+    error "$name/clk is not driven by its root gate"
   }
-  set gate_box [[$driver getInst] getBBox]
-  set pin_box [$pin getBBox]
-  set length [ord::dbu_to_microns [expr {abs([$gate_box xMin] - [$pin_box xMin]) + abs([$gate_box yMin] - [$pin_box yMin])}]]
+  set pin_box [[[$block findInst $name] findITerm clk] getBBox]
+  set box [[$block findInst $name] getBBox]
+  set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  if {abs([$pin_box yMin] - [$box yMin]) < abs([$pin_box yMax] - [$box yMax])} {
+    set gate_y [expr {$pin_y - 1.5 - $row_height}]
+  } else {
+    set gate_y [expr {$pin_y + 1.5}]
+  }
+  place_in_row $gate [expr {$pin_x - 0.5}] $gate_y taken
+
+  set clock_iterm [$gate findITerm CLK]
+  if {[$clock_iterm getNet] ne $clock_net} {
+    error "[$gate getName] is not on the ungated clock"
+  }
+  set gap_x [expr {$pin_x < 0.5 * $die_width ? 0.5 * ($bank0_x1 + $seq_x0) : 0.5 * ($seq_x1 + $bank2_x0)}]
+  set corners [list $root_x $band_y $gap_x $band_y $gap_x $gate_y $pin_x $gate_y]
+  set length [expr {abs($gap_x - $root_x) + abs($gate_y - $band_y) + abs($pin_x - $gap_x)}]
   set count [expr {max(1, int(ceil($length / $feed_step)) - 1)}]
-  $pin disconnect
-  set feed $net
+  $clock_iterm disconnect
+  set feed $feed_root_net
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block $feed_master clkbuf_feed_${name}_$index]
     [$buffer findITerm A] connect $feed
     set feed [odb::dbNet_create $block clknet_feed_${name}_$index]
     $feed setSigType CLOCK
     [$buffer findITerm Y] connect $feed
+    place_in_row $buffer {*}[point_along $corners [expr {($index + 1) * $length / ($count + 1)}]] taken
   }
-  $pin connect $feed
-  puts [format "floorplan: %s clock feed of %.0f um with %d buffers" $name $length $count]
+  $clock_iterm connect $feed
+  puts [format "floorplan: %s gate at its clk pin (%.1f, %.1f), feed of %.0f um with %d buffers" \
+    $name $pin_x $pin_y $length $count]
 }
 
 # Spine, drain and control logic gather in the centre column, so the channels are kept for

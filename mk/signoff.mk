@@ -36,19 +36,26 @@ flat_sta:
 ir_split:
 	$(PYTHON) scripts/ir_split.py --signoff-out $(SIGNOFF_OUT)
 
-# Every level is built to GDS (the flow's last stage) from this checkout, partitions first, and
-# then judged: the sign-off command at each level, then the project's own scripts on the final
-# databases, netlists and IR reports. A failing step does not stop the rest, and the last line
-# gives the verdict.
-# Each level's scan run reads the database that its sign-off configuration names as odb.
+# Every level is built to GDS (the flow's last stage) from this checkout and then judged: the
+# sign-off command at each level, then the project's own scripts on the final databases,
+# netlists and IR reports. The two partitions are built side by side, and their sign-off runs go
+# beside the top's build. A failing step does not stop the rest, and the last line gives the
+# verdict. Each level's scan run reads the database that its sign-off configuration names as odb.
+SIGNOFF_FLAGS ?= --record
+PARTITION_TARGETS = $(foreach partition,$(PARTITIONS),$(foreach stage,$(FINAL_STAGE) abstract picture,$(call stamp,$(partition),$(stage))))
+
 signoff:
 	@status=0; failed=""; \
-	  for level in $(PARTITIONS) rsq_top; do \
-	    $(MAKE) --no-print-directory $(FINAL_STAGE) LEVEL=$$level || { status=1; failed="$$failed $(FINAL_STAGE)-$$level"; }; \
+	  $(MAKE) --no-print-directory -j2 $(PARTITION_TARGETS) || { status=1; failed="$$failed partitions"; }; \
+	  mkdir -p $(BUILD); \
+	  ( $(MAKE) --no-print-directory $(FINAL_STAGE) picture LEVEL=rsq_top > $(BUILD)/rsq_top_make.log 2>&1; \
+	    echo $$? > $(BUILD)/rsq_top_make.status ) & \
+	  for level in $(PARTITIONS); do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || { status=1; failed="$$failed signoff-$$level"; }; \
 	  done; \
-	  for level in $(PARTITIONS) rsq_top; do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || { status=1; failed="$$failed signoff-$$level"; }; \
-	  done; \
+	  wait; cat $(BUILD)/rsq_top_make.log; \
+	  [ "$$(cat $(BUILD)/rsq_top_make.status)" = 0 ] || { status=1; failed="$$failed $(FINAL_STAGE)-rsq_top"; }; \
+	  $(SIGNOFF) run signoff/rsq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || { status=1; failed="$$failed signoff-rsq_top"; }; \
 	  for level in $(PARTITIONS) rsq_top; do \
 	    database=$$(sed -n 's/^odb *= *"\(.*\)"/\1/p' signoff/$$level.toml); \
 	    if [ -z "$$database" ]; then \

@@ -41,8 +41,9 @@ if {![dict exists $targets $level]} {
 }
 set target [dict get $targets $level]
 set halo 2.0
+set seq_stack_gap 0.48
 set min_strip 10.0
-set growth_margin 1.15
+set growth_margin [dict get {rsq_bank 1.20 rsq_seq 1.21} $level]
 set spare_share_min 2.0
 set spare_square 25.0
 set slvt_max 35.0
@@ -182,8 +183,9 @@ if {$level eq "rsq_bank"} {
   set stack [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $macros]
   if {[llength [dict keys $columns]] != 1} {
     lappend faults "macros are not in one stack"
-  } elseif {[[[lindex $stack 0] getBBox] yMax] != [[[lindex $stack 1] getBBox] yMin]} {
-    lappend faults "macros are not abutted"
+  } elseif {abs([microns [[[lindex $stack 1] getBBox] yMin]] - [microns [[[lindex $stack 0] getBBox] yMax]] - $seq_stack_gap) > 1e-3} {
+    lappend faults [format "descriptor macros %.3f um apart, expected %.2f um" \
+      [expr {[microns [[[lindex $stack 1] getBBox] yMin]] - [microns [[[lindex $stack 0] getBBox] yMax]]}] $seq_stack_gap]
   }
   foreach macro $stack {
     if {[$macro getOrient] ne "R0" || [pin_side $macro] ne "west"} {

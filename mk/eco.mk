@@ -4,7 +4,7 @@
 ECO_DIR = $(BUILD)/eco
 ECO_BASE = $(call level_build,rsq_bank)/rsq_bank/5_place.odb
 
-.PHONY: eco_a eco_b eco_sim_a eco_sim_b
+.PHONY: eco_a eco_b eco_sim_a eco_sim_b eco_sim_ab
 
 eco_a eco_b: eco_%:
 	@$(MAKE) --no-print-directory place LEVEL=rsq_bank
@@ -16,10 +16,17 @@ eco_a eco_b: eco_%:
 	  [ $$status = 0 ] || { tail -5 $(ECO_DIR)/eco_$*.log; exit 1; }
 	@cat $(ECO_DIR)/eco_$*.time
 
-# The patch goes to a copy of the sources, and the copy runs the testbench.
-eco_sim_a eco_sim_b: eco_sim_%:
+# The patches go to a copy of the sources, and the copy runs the testbench. The respin that
+# carries both changes applies B on top of A.
+ECO_CHANGES_a = a
+ECO_CHANGES_b = b
+ECO_CHANGES_ab = a b
+
+eco_sim_a eco_sim_b eco_sim_ab: eco_sim_%:
 	rm -rf $(ECO_DIR)/tree_$*
 	mkdir -p $(ECO_DIR)/tree_$*
-	cp -r rtl tb designs mk tests Makefile $(ECO_DIR)/tree_$*/
-	patch -d $(ECO_DIR)/tree_$* -p1 --no-backup-if-mismatch < eco/change_$*.patch
+	cp -r rtl tb designs mk tests doc Makefile $(ECO_DIR)/tree_$*/
+	for change in $(ECO_CHANGES_$*); do \
+	  patch -d $(ECO_DIR)/tree_$* -p1 --no-backup-if-mismatch < eco/change_$$change.patch || exit 1; \
+	done
 	$(MAKE) -C $(ECO_DIR)/tree_$* sim BUILD=$(abspath $(ECO_DIR))/tree_$*/build

@@ -104,11 +104,23 @@ First review
      - high
      - Each hop is flow controlled with credits, and the read-add-write pipeline
        has one ``hold`` input, which the drain's credits already drive in the base.
-       Change A ORs its win into ``hold``. The loss counter has four flops.
-     - Trial ECO on the placed bank (in progress).
+       Change A registers the eighth straight loss in the ``hold`` flop, so the
+       pipeline holds in the next cycle while the core write takes the port, and
+       ``hold`` still comes straight from a flop. A first trial decided the win in the
+       cycle that drives ``hold`` and missed setup by 0.371 ns at placement. With the
+       loss registered, three flops count the seven losses before it.
+     - Respin bench run ``write_port`` (in ``eco/change_a.patch``, run by ``make
+       eco_sim_a``): a 64-beat pass writes rows 0 to 63 of bank 1 buffer 0 while core 1
+       writes rows 64 to 127 and refills rows 0 to 63. Each row must take the pass's
+       sum once and then the refill, the tiles are checked bit for bit, and in every
+       run of the patched tree a ninth straight loss fails. Legal traffic loses at
+       most once in a row there, so a second scene forces the arbiter's pair match
+       high, and 7 writes then win after eight losses with no write lost. The run fails
+       with the base arbiter's rule, with a win that does not hold the pipeline, and
+       with the win at the ninth loss.
 
-       The respin bench run with ingress and pass writes to one buffer for a whole
-       pass is not written yet.
+       Trial ECO on the placed bank: ``scripts/eco_change_a.tcl`` builds the first
+       trial and has not been redone for the registered loss.
 
        In the base, bench run ``data`` holds the adder pipelines in mid-chain with
        late, jittered L2 credits and checks every lane, which exercises the ``hold``
@@ -136,7 +148,14 @@ First review
      - Trial ECO on the placed bank (in progress), which counts the spare cells
        used.
 
-       The base flag drives no port, so no bench run sees it.
+       Respin bench run ``special`` (in ``eco/change_b.patch``, run by ``make
+       eco_sim_b``): each bank's adders make +inf, -inf and NaN from finite and special
+       operands in turn, each after a core reset, and only that bank's bit reads 1 over
+       APB, through later traffic, a write of ones, an APB reset and closed gates.
+       Finite traffic, sums at the edge of overflow and forwarded specials leave every
+       bit at 0. The run fails on the base RTL, with one lane left out of the OR, with
+       the flag taken from the sum's exponent, with the flag not held, and with the
+       lane flags not qualified by the sum stage's valid.
    * - R8
      - A 70 um sequencer in a 77 um centre column left gaps of 3.5 um. The 262
        spine wires of bank 1 had to run north beside it against 223 tracks at full

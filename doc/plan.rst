@@ -971,25 +971,38 @@ script on the routed base database, proved equivalent to the patched RTL.
      - cells *(est.)*
      - limit
    * - A
-     - The write arbiter's request and grant nets, the single ``hold`` input of the
+     - The write arbiter's request and grant nets, the registered ``hold`` of the
        read-add-write pipeline, and the spare groups in the strip. The change adds a
-       loss counter of four flops (nine states, 0 to 8) that clears when the
-       ingress head is written. After eight straight losses the core write wins the
-       next conflict, and the win is ORed into ``hold`` so that the pass write is
-       retried in the next cycle.
-     - 4 flops and about 18 gates
+       loss counter of three flops that clears when the ingress head is written. The
+       eighth straight loss is ORed into the D input of the ``hold`` flop, so the
+       pipeline holds in the next cycle, the sum stage does not write, and the head
+       takes the port. ``hold`` still comes straight from its flop.
+     - 3 flops and 13 gates (synthesis)
      - 30
    * - B
      - The registered infinity-or-NaN flag of each lane at the adder's last stage,
        the spare output ``eco_out`` (tied low) and its path to bit 4 of
-       ``BANK<i>_STATUS``. The change ORs the four flags (3 gates), keeps a sticky flag
-       cleared by the core reset (3 gates, 1 flop) and drives ``eco_out[0]``.
-     - 1 flop and 6 gates
+       ``BANK<i>_STATUS``. The change ORs the four flags, keeps a sticky flag
+       cleared by the core reset and drives ``eco_out[0]``. The top ties the bank's
+       ``eco_in`` low, so no APB write can clear the flag.
+     - 1 flop and 4 gates (synthesis)
      - 30
 
-Both changes touch only the bank, and together they use 29 of the 514 spare cells
-of a bank (44 groups of 11 and two of 15, tie cells not counted). They are tried as
-ECOs on the placed base bank before RTL freeze, and the trial gives the real counts.
+Both changes touch only the bank, which has 514 spare cells (44 groups of 11 and two
+of 15, tie cells not counted). The counts are what ``flow/synth.tcl`` adds to the base
+when run on a copy with the patch in ``eco/`` applied. For A its ``keep_hierarchy``
+line also named the arbiter and the credit block, which grew from 4 to 19 cells and
+from 158 to 159, and B's flag was synthesized alone (its port buffers and tie cell not
+counted, as the base has them). The whole bank moves by about 20 cells between runs
+that differ only in a net name, so its total (15,842 in the base, 15,865 with A,
+15,848 with B) does not resolve a change this small. The changes are tried as ECOs on
+the placed base bank, and the trial gives the spare-cell counts.
+
+Rows alternate between the macro pairs, so inside a pass the sum stage never writes
+one pair in two cycles running, and only the change from one pass to the next can
+make an ingress write lose twice in a row. In legal traffic change A therefore never
+reaches its eighth loss. The respin bench run ``write_port`` forces the arbiter's
+pair match to reach it.
 
 Model checking
 ==============

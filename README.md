@@ -33,7 +33,7 @@ Run records are in [runs/](runs/README.md).
 | idle power | at most 15% of full load | 2.5% on the first-pass final netlists with parasitics | `make idle_power` |
 | SLVT share | at most 35% per level | bank 7.2%, sequencer 10.5%, top 7.7% of synthesized cells; final netlists 2.3%, 5.0% and 1.2% | `build/LEVEL/1_synth_cells.txt`, `scripts/vt_share.tcl` |
 | spare cells | 2% of cell area, a group in every 25 um square | bank 3.27%, sequencer 2.87%, top 6.14% of placed cell area | `make place` |
-| change A / change B | at most 30 spare cells each | 28 / 5, placement unchanged, proved equal to the patched RTL | `make eco_a`, `make eco_b` |
+| change A / change B | at most 30 spare cells each | A: 3 flops and 13 gates by synthesis, ECO not yet redone for this patch; B: 5 spare cells, placement unchanged | `flow/synth.tcl` on the patched bank (doc/plan.rst), `make eco_b` |
 | scan | full scan, chains shift whole | bank 2 chains of 1,715 flops, sequencer 8 chains (5,157 flops), top 8 chains (21,227 flops through all levels) shift whole through the routed databases | `make scan_shift LEVEL=rsq_top` |
 | layers | partitions M1 to M6, top M1 to M7 | as set in the flow | `flow/common.tcl` |
 
@@ -82,10 +82,12 @@ Known open items:
 
   With each of the three patched into a scratch copy, every bench run gave the same
   port values in every cycle as the unchanged design.
-- Change A as drawn misses setup by 0.371 ns at the placement estimate, because the win is
-  decided in the cycle that drives the pipeline hold. Registering the eighth loss is the
-  planned fix. The respin bench run with ingress and pass writes to one buffer is not
-  written.
+- Change A's first trial missed setup by 0.371 ns at the placement estimate, because the
+  win was decided in the cycle that drives the pipeline hold. `eco/change_a.patch` now
+  registers the eighth loss in the hold flop, and its bench run `write_port` passes in
+  `make eco_sim_a`. `scripts/eco_change_a.tcl` still builds the first trial, so the ECO,
+  its spare-cell count, its placement check and its timing have to be redone for the
+  new patch.
 - The four-state run on netlists starts unreset data registers from four start states
   (zeros, ones, two seeds) rather than X, since gate-level X pessimism at reconvergent
   decode otherwise reports unknowns that cannot occur. The RTL run is fully four-state.
@@ -116,6 +118,7 @@ through placement, `signoff run --early` on every level and the floorplan check.
 | `make place LEVEL=rsq_bank` | one level up to a stage: `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish`, `abstract` |
 | `make signoff` | every level to GDS, then `signoff run` at each level and the project's own checks; not in CI |
 | `make eco_a`, `make eco_b` | the trial respin changes on the placed base bank |
+| `make eco_sim_a`, `make eco_sim_b`, `make eco_sim_ab` | all testbench runs on a copy of the sources with change A, change B or both applied |
 
 `LEVEL` is `rsq_bank`, `rsq_seq` or `rsq_top`; the top is built on the partitions'
 routed abstracts, which make builds first. `THREADS` (default 4) pins the thread

@@ -13,7 +13,8 @@ macros.
 
 The specification is [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budgets),
 [doc/interface.rst](doc/interface.rst) (ports, commands, registers, ordering rules) and
-[doc/design_review.rst](doc/design_review.rst) (review findings and their tests).
+[doc/design_review.rst](doc/design_review.rst) (review findings and their tests). The notes for
+chip integration are [doc/integration.rst](doc/integration.rst).
 Run records are in [runs/](runs/README.md).
 
 ## Targets and results
@@ -119,6 +120,8 @@ through placement, `signoff run --early` on every level and the floorplan check.
 | `make signoff` | every level to GDS, then `signoff run` at each level and the project's own checks; not in CI |
 | `make eco_a`, `make eco_b` | the trial respin changes on the placed base bank |
 | `make eco_sim_a`, `make eco_sim_b`, `make eco_sim_ab` | all testbench runs on a copy of the sources with change A, change B or both applied |
+| `make views` | hand-off views of every level (GDS, LEF, Liberty, netlists, SPEF and SDC for each corner) and the spare-cell maps, in `build/views`; `REVISION=respin` takes `build/respin/LEVEL/9_final.odb`; not in CI |
+| `make spare_map` | the spare-cell maps alone, marking the cells that changes A and B take |
 
 `LEVEL` is `rsq_bank`, `rsq_seq` or `rsq_top`; the top is built on the partitions'
 routed abstracts, which make builds first. `THREADS` (default 4) pins the thread

@@ -28,6 +28,7 @@ row says `signoff`.
 
 Records, newest first:
 
+- [2026-12-23-views.md](2026-12-23-views.md): the hand-off views and spare maps of the second pass, and why the SDC is written for each corner
 - [2026-12-23-respin-patches.md](2026-12-23-respin-patches.md): change A with the eighth loss registered, change B's bench run, gate counts and the patched trees' bench runs
 - [2026-12-23-second-pass.md](2026-12-23-second-pass.md): the sequencer rebuilt and the top rebuilt by make, with their sign-off runs and the own checks
 - [2026-12-22-top-first-pass.md](2026-12-22-top-first-pass.md): the top to GDS and its first full sign-off run

@@ -5,7 +5,8 @@ databases into a build folder of its own, in 11 min 25 s of wall clock: ten open
 for each level, of 15 to 41 s each. The spare maps, keyed apart, took 2 to 3 s a level in an
 earlier run and were not written again. The change scripts ran first on the second-pass placed bank
 (`scripts/eco_change_a.tcl` in 5.8 s, `scripts/eco_change_b.tcl` in 2.6 s), so that the bank's
-spare map could mark changes A and B.
+spare map could mark changes A and B. The script for A builds A's first trial, not the patch
+that now registers the eighth loss.
 
 ## Reference register of the written SDC
 
@@ -37,9 +38,9 @@ registers drop out of the shift analysis. This stands as an open item in `doc/in
 - Each SPEF differs from the finishing stage's `9_final.spef` only in its date line.
 - `LEVEL.v` equals the finishing stage's `9_final.v` on every level.
 - No written SDC has a `source` line (18 files).
-- Spare maps: bank 46 groups and 560 cells, sequencer 56 and 672, top 52 and 624. Change A
-  takes 28 cells and change B 5, none in common, the same cells as the change scripts' logs
-  name.
+- Spare maps: bank 46 groups and 560 cells, sequencer 56 and 672, top 52 and 624. The first
+  trial of change A takes 28 cells and change B 5, none in common, the same cells as the
+  change scripts' logs name.
 
 ## Bad inputs
 

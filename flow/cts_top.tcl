@@ -39,6 +39,9 @@ proc clock_tree_synthesis {args} {
   puts "cts: tree built on [dict size $nets] top clock nets: [lsort [dict keys $nets]]"
   buffer_scan_hops
   build_clock_tree {*}$args -clk_nets [dict keys $nets]
+  remove_root_delays
+  set clock_loads [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  insert_delay $clock_net $clock_loads clkbuf_port_root BUFx12f_ASAP7_75t_L [[$block findBTerm clk] getBBox]
   tap_local_gates
   balance_feeds $feed_root
   balance_port_leaves
@@ -218,6 +221,32 @@ proc nearest_tap {taps iterm target {reach 1e9}} {
   return [list $best $best_landed]
 }
 
+# The tree builder delays the ungated tree by about 80 ps to match the top datapath's gate,
+# which it takes for a sink. That gate is moved onto the tree below, so the delay buffers on
+# the ungated trunk go.
+proc remove_root_delays {} {
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm clk] getNet]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]] || [clock_root [[$inst findITerm A] getNet]] ne $clock_net} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts "cts: $removed delay buffers taken off the ungated trunk"
+}
+
 proc mean_arrival {iterms} {
   set sum 0.0
   foreach iterm $iterms {
@@ -333,13 +362,20 @@ proc partition_arrivals {} {
   return $arrivals
 }
 
-# Puts a delay buffer between a net and the given loads, beside the first load.
-proc insert_delay {net loads name} {
+# Puts a buffer between a net and the given loads, beside the first load or in a given box. The
+# top's tree gets a strong root buffer at the clk pin, since the tree builder left its root
+# 120 um from the pin, on the port's own driver.
+proc insert_delay {net loads name {master BUFx4_ASAP7_75t_L} {box ""}} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
-  lassign [pin_xy [lindex $loads 0]] x y
+  if {$box eq ""} {
+    lassign [pin_xy [lindex $loads 0]] x y
+  } else {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[$box yMax] + [ord::microns_to_dbu 1.5]}]
+  }
   foreach load $loads {
     $load disconnect
     $load connect $output

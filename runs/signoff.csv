@@ -6,18 +6,18 @@ rsq_bank,bench_idle_end_ns,5470
 rsq_bank,bench_idle_start_ns,570
 rsq_bank,bench_workload_end_ns,2922.9
 rsq_bank,bench_workload_start_ns,221.3
-rsq_bank,cell_area_um2,2998.79
-rsq_bank,core_area_um2,7658.7
-rsq_bank,die_area_um2,8042.09
+rsq_bank,cell_area_um2,3122.63
+rsq_bank,core_area_um2,7899.44
+rsq_bank,die_area_um2,8288.44
 rsq_bank,excepted_endpoints,0
 rsq_bank,exceptions,2
-rsq_bank,hold_slack_ns,0.001364
+rsq_bank,hold_slack_ns,0.00516
 rsq_bank,period_ns,1.176
-rsq_bank,power_mw,34.9351
-rsq_bank,setup_slack_ns,0.047143
+rsq_bank,power_mw,35.1313
+rsq_bank,setup_slack_ns,0.009036
 rsq_bank,synth_cells,15842
 rsq_bank,timed_endpoints,14544
-rsq_bank,wire_length_um,92886.7
+rsq_bank,wire_length_um,95439.6
 rsq_seq,bench_beats_per_cycle,3.565
 rsq_seq,bench_cycles,2298
 rsq_seq,bench_idle_cycles,4166

@@ -96,13 +96,13 @@ Ports
      - 1, 8
      - south
      - ``clk`` (shift)
-     - 5 ns input delay in the shift mode, ``scan_en`` at 0 in func
+     - 4 ns input delay in the shift mode (0.47 ns in func), ``scan_en`` at 0 in func
    * - ``scan_out``
      - out
      - 8
      - south
      - ``clk`` (shift)
-     - 5 ns output delay in the shift mode
+     - 4 ns output delay in the shift mode (0.47 ns in func)
 
 Minimum input and output delays are 0. Inputs are driven by a
 ``BUFx2_ASAP7_75t_L``, outputs have a 5 fF load and the drain outputs 10 fF.

@@ -69,6 +69,9 @@ signoff:
 	  done; \
 	  BUILD=$(BUILD) scripts/xprop.sh || { status=1; failed="$$failed xprop-rtl"; }; \
 	  BUILD=$(BUILD) scripts/xprop.sh --name final --netlist $(FINAL_NETLISTS) || { status=1; failed="$$failed xprop-final"; }; \
+	  for level in $(PARTITIONS); do \
+	    $(MAKE) --no-print-directory check_floorplan LEVEL=$$level || { status=1; failed="$$failed check_floorplan-$$level"; }; \
+	  done; \
 	  for level in $(PARTITIONS) rsq_top; do \
 	    tclsh scripts/vt_share.tcl $(SIGNOFF_OUT)/$$level/layout/final.v $$level || { status=1; failed="$$failed vt_share-$$level"; }; \
 	  done; \

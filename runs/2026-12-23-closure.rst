@@ -1,0 +1,133 @@
+Closure pass: partitions at their locked outlines, root gates at the partitions
+==============================================================================
+
+Every level was rebuilt by ``make`` from the commits named below and judged with
+``signoff run signoff/NAME.toml --record``. The top's clock scheme was first tried at the
+tree stage in a scratch folder, on the second-pass partitions' views. The figures of that
+trial are estimates at the tree stage and are marked so.
+
+Partition outlines
+------------------
+
+The lock now carries the die area of each partition as a goal (bank 8,130 to 8,440 um2,
+sequencer 8,105 to 8,410 um2). The second pass had sized both cores on a 15% allowance for
+the tree, hold buffers and repair, and ended at 54.6% and 56.4% against 53% and 54%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells, second pass (um2)
+     - final cells, second pass (um2)
+     - growth measured
+     - growth now
+   * - rsq_bank
+     - 2,873
+     - 2,999
+     - 20%
+     - 1.20
+   * - rsq_seq
+     - 3,828
+     - 4,029
+     - 21%
+     - 1.21
+
+Both cores keep the 92.88 um height (the bank's height is no longer derived from its area),
+so the bank's die is 87.21 x 95.04 um (8,288 um2) and the sequencer's 87.26 x 95.04 um
+(8,293 um2), as ``make floorplan`` reported at commit 5152a4d.
+
+Bank
+----
+
+Built at commit 5152a4d with ``THREADS=6``. The ECO stage now repairs hold to 15 ps. The
+routed bank read a hold slack of -0.000 ns in the flow, so the stage ran and added 1,807 hold
+buffers and 838 tie cells (``RSZ-0032 Inserted 1807 hold buffers``), +3.2% of cell area, and
+routed 4,385 nets again in 21 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second pass (SIGNOFF PASS)
+     - this pass
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 groups
+   * - die (um2)
+     - 8,042
+     - 8,288
+   * - setup, func SS (ns)
+     - +0.047
+     - +0.009
+   * - hold, func FF (ns)
+     - +0.0014
+     - +0.0052
+   * - utilization
+     - 54.6%
+     - 54.5%
+   * - clock pin slew (ps)
+     -
+     - 36.9
+
+The 15 ps margin bought 3.8 ps of hold at sign-off, and cost 38 ps of setup and the area
+that keeps the bank 1.5 points over its 53% sizing target.
+
+Top GDS stream and LVS
+----------------------
+
+The second pass's top failed LVS and DRC on one cause: ``flow/stream.py`` read each
+partition's GDS over the layout with KLayout's default of adding to a cell of the same name,
+so every kit cell that a partition used held its shapes two or three times. The stream step
+now copies each partition cell by cell, mapping its kit cells onto the kit's and its own via
+cells onto new cells. Streamed again from the second-pass top's DEF (commit 5152a4d), the
+copied ``rsq_bank`` and ``rsq_seq`` equal their own GDS on all 36 layers (XOR empty), a kit
+cell such as ``BUFx2_ASAP7_75t_R`` holds 72 shapes as in the kit, and
+``signoff run signoff/rsq_top.toml --only lvs`` passed 7 of 9 items. The two that failed were
+the pending rows for this fault, which were then removed.
+
+Top clock: root gates at the partitions
+---------------------------------------
+
+Trials at the tree stage (``flow/cts_top.tcl`` on a scratch copy of the top, the second-pass
+partitions' views, with their insertion delays written by the new abstract step: bank
+228.5 ps, sequencer 243.8 ps at the slow corner). Slack of each root gate's gating check and
+the partitions' port-register arrival against the top's mean, slow corner, *(est.)*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - bank gates (ps)
+     - sequencer gate (ps)
+     - partitions against the top's mean (ps)
+     - what was wrong
+   * - second pass, sign-off
+     - -73 and -4
+     - -97
+     - flat: up to +148
+     - gates at the root, see the plan's wake budget
+   * - gates at the pins, feeds from the clk port, taps as start
+     - 
+     - 
+     - -342 to -31
+     - the port's own driver (BUFx2) drove five feeds and the tree, 200 ps at the feed root
+   * - feed root buffer, placement left to the placer
+     - 
+     - 
+     - -10 to +16
+     - feed buffers gathered at their gates, the root buffer 200 um from the pin
+   * - feed buffers placed along the band, gaps and channels
+     - +33 to +123
+     - +45 to +48
+     - -16 to +11
+     - port registers 380 to 526 ps against a mean of 431 ps
+   * - tree builder's trunk delay removed, root buffer at the pin, leaves pulled
+     - +43 to +74
+     - -4 (second-pass sequencer, clk pin at its south-west corner)
+     - -7 to +3
+     - 
+
+The last trial's spread of the top's own port registers was 380 to 502 ps against a mean of
+440 ps. The sequencer's check in these trials rests on the second-pass sequencer, whose clk
+pin stands at its south-west corner; the rebuilt sequencer has it at the middle of its north
+edge, 127 um nearer the command ports.

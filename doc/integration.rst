@@ -11,7 +11,7 @@ gates. The chip sees only the top's ports, its supply straps on M7 and its views
 
 The block is not signed off yet. The open items at the end list what is missing, and every
 figure below names the run or file it comes from. Unless a row says otherwise, the figures
-come from the second pass of all three levels (``runs/2026-12-23-second-pass.md``), whose
+come from the second pass of all three levels (``runs/2026-12-23-second-pass.rst``), whose
 final databases also gave the views that were checked for these notes.
 
 Hand-off views
@@ -78,7 +78,7 @@ Notes on how they are made:
   its GDS is taken from beside it. A missing database or GDS stops the target.
 
 On the second-pass databases we checked the views against the flow's own files and the
-sign-off runs (``runs/2026-12-23-views.md``). The partitions' LEF and all six partition
+sign-off runs (``runs/2026-12-23-views.rst``). The partitions' LEF and all six partition
 Liberty models are byte for byte those of the abstract stage, the SPEF files differ from
 the finishing stage's only in the date line, and ``LEVEL.v`` is the finishing stage's
 netlist. Each level read in OpenSTA from its views alone (netlist, SPEF, written SDC and,
@@ -488,8 +488,8 @@ analysis is 2.5 mW for each staging macro and 0.6 mW for each descriptor macro.
      - 0.90%
      - to be filled from the final run
 
-The second-pass figures are those of ``runs/2026-12-23-second-pass.md``. The bank's come
-from its sign-off run of ``runs/2026-12-22-bank-signoff.md``, which the second pass kept.
+The second-pass figures are those of ``runs/2026-12-23-second-pass.rst``. The bank's come
+from its sign-off run of ``runs/2026-12-22-bank-signoff.rst``, which the second pass kept.
 
 Metal-only respin
 =================
@@ -524,10 +524,10 @@ netlists and parasitics of the bank and the top are written again with
      - bit 4 of ``BANK<i>_STATUS``, which reads 0 in the base
 
 The counts of change A are those of synthesis on the patched bank
-(``runs/2026-12-23-respin-patches.md``), because ``scripts/eco_change_a.tcl`` still builds
+(``runs/2026-12-23-respin-patches.rst``), because ``scripts/eco_change_a.tcl`` still builds
 the first trial of A, which took 28 spare cells. Change B's 5 cells and both trials'
 unchanged placement of all 18,202 instances come from the change scripts on the
-second-pass placed bank (``runs/2026-12-23-views.md``). The respin's patched sources apply
+second-pass placed bank (``runs/2026-12-23-views.rst``). The respin's patched sources apply
 B on top of A (``make eco_sim_ab``). Made the same way in the layout, B takes only spares
 that A left free. Made apart on the base, the bank's map shows any spare that both take.
 

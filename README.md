@@ -21,7 +21,7 @@ Run records are in [runs/](runs/README.md).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, 35/8 ps uncertainty | bank +0.047 / +0.001 ns (SIGNOFF PASS); sequencer +0.038 / -0.0018 ns; top -0.097 / -0.0079 ns (setup / hold) | `signoff run` per level, runs/2026-12-23-second-pass.md |
+| core clock, SS 0.63 V 100 C | 1.176 ns, 35/8 ps uncertainty | bank +0.047 / +0.001 ns (SIGNOFF PASS); sequencer +0.038 / -0.0018 ns; top -0.097 / -0.0079 ns (setup / hold) | `signoff run` per level, runs/2026-12-23-second-pass.rst |
 | throughput, four interleaved chains | at least 3.5 beats/cycle | 3.565 | bench `workload` (`make sim`; sign-off figure `bench_beats_per_cycle`) |
 | bench at every level | all runs pass | 11 of 11 runs pass at each level | `make ci`, commit a53f2fe (579 s, clean clone) |
 | mutants | 26/30 and 14/20 | bank 30/30, 20/20; sequencer 30/30, 20/20; top 27/30, 20/20 | `make ci`, commit a53f2fe; the same at commit 55d4010 (`signoff run ... --only mutants`) |

@@ -28,11 +28,11 @@ row says `signoff`.
 
 Records, newest first:
 
-- [2026-12-23-views.md](2026-12-23-views.md): the hand-off views and spare maps of the second pass, and why the SDC is written for each corner
-- [2026-12-23-respin-patches.md](2026-12-23-respin-patches.md): change A with the eighth loss registered, change B's bench run, gate counts and the patched trees' bench runs
-- [2026-12-23-second-pass.md](2026-12-23-second-pass.md): the sequencer rebuilt and the top rebuilt by make, with their sign-off runs and the own checks
-- [2026-12-22-top-first-pass.md](2026-12-22-top-first-pass.md): the top to GDS and its first full sign-off run
-- [2026-12-22-seq-signoff.md](2026-12-22-seq-signoff.md): the sequencer to GDS and its first full sign-off run
-- [2026-12-22-bank-signoff.md](2026-12-22-bank-signoff.md): the bank to GDS, the ECO stage and its first passing sign-off
+- [2026-12-23-views.rst](2026-12-23-views.rst): the hand-off views and spare maps of the second pass, and why the SDC is written for each corner
+- [2026-12-23-respin-patches.rst](2026-12-23-respin-patches.rst): change A with the eighth loss registered, change B's bench run, gate counts and the patched trees' bench runs
+- [2026-12-23-second-pass.rst](2026-12-23-second-pass.rst): the sequencer rebuilt and the top rebuilt by make, with their sign-off runs and the own checks
+- [2026-12-22-top-first-pass.rst](2026-12-22-top-first-pass.rst): the top to GDS and its first full sign-off run
+- [2026-12-22-seq-signoff.rst](2026-12-22-seq-signoff.rst): the sequencer to GDS and its first full sign-off run
+- [2026-12-22-bank-signoff.rst](2026-12-22-bank-signoff.rst): the bank to GDS, the ECO stage and its first passing sign-off
 
 Pictures of each level are in `pictures/`, and short report excerpts in `reports/`.

@@ -499,6 +499,53 @@ proc branch_taps {root} {
   return $taps
 }
 
+# A late leaf far out on its branch, such as the event registers' at the south edge on a tree
+# whose root stands north of the sequencer, is fed from the nearest net on its own path back to
+# the root that lies within 60 um, over a chain of BUFx4 (about 25 ps each at the slow corner).
+proc feed_leaf_early {leaf target} {
+  set block [ord::get_db_block]
+  set input [$leaf findITerm A]
+  lassign [pin_xy $input] x y
+  set net [$input getNet]
+  set chosen ""
+  while {1} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lassign [pin_xy $driver] driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    set landed [expr {[get_property [sta_pin $driver] arrival_max_rise] + 0.3 * $distance}]
+    if {$distance <= 60.0 && $landed <= $target - 12.0} {
+      set chosen $net
+      set chosen_landed $landed
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$chosen eq ""} {
+    return 0
+  }
+  set count [expr {int(round(($target - $chosen_landed) / 25.0))}]
+  $input disconnect
+  set feed $chosen
+  for {set index 0} {$index < $count} {incr index} {
+    set name clkbuf_early_[$leaf getName]_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed $output
+  }
+  $input connect $feed
+  puts [format "cts: leaf %s fed from %s at %.0f ps over %d buffers, target %.0f ps" \
+    [$leaf getName] [$chosen getName] $chosen_landed $count $target]
+  return 1
+}
+
 proc balance_port_leaves {} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -522,11 +569,17 @@ proc balance_port_leaves {} {
     set own [[$leaf findITerm Y] getNet]
     set candidates [lmap tap [branch_taps [clock_root [$input getNet]]] {expr {[lindex $tap 0] ne $own ? $tap : [continue]}}]
     set target [expr {[get_property [sta_pin $input] arrival_max_rise] - $offset}]
-    if {[catch {nearest_tap $candidates $input $target 50.0} found]} {
-      continue
+    set best ""
+    if {![catch {nearest_tap $candidates $input $target 50.0} found]} {
+      lassign $found best landed
+      if {$best eq [$input getNet] || abs($landed - $target) > abs($offset) - 10.0} {
+        set best ""
+      }
     }
-    lassign $found best landed
-    if {$best eq [$input getNet] || abs($landed - $target) > abs($offset) - 10.0} {
+    if {$best eq "" || abs($landed - $target) > 15.0} {
+      if {$offset > 0 && [feed_leaf_early $leaf $target]} {
+        incr moved
+      }
       continue
     }
     $input disconnect

@@ -3,7 +3,7 @@ Hastings-RSQ integration notes
 =================================
 
 Hastings-RSQ is delivered to the chip as one hard block, ``rsq_top``, placed once in each
-of the 36 clusters. The block is 282.47 um wide and 208.17 um tall. It holds four copies
+of the 36 clusters. The block is 291.71 um wide and 208.17 um tall. It holds four copies
 of the bank partition (``u_bank0`` to ``u_bank3``) and the sequencer partition
 (``u_seq``), each hardened on its own, and the top's own logic between them: the spine
 and crossbar, the drain, the APB registers, the always-on control and the root clock

@@ -671,11 +671,12 @@ Sizes
 
 Each partition's core is sized by its floorplan script from the synthesized netlist
 and the utilization target. The script adds the area that the scan flops take over
-plain flops, 2.5% for spare cells and 15% for the clock tree and repair, and leaves
-0.8% of the core for tap cells. The bank's core is about 1.125 times as tall as it is
-wide. The sequencer's core is exactly as tall as the bank's, so that it stands beside
-the two south banks with the crossbar north of it, and its width follows from its
-area. Heights are whole rows (0.27 um) and widths whole sites (0.054 um).
+plain flops, 2.5% for spare cells and an allowance for the clock tree, hold buffers and
+repair, and leaves 0.8% of the core for tap cells. The allowance is what the second pass
+measured from the spared scan netlist to the routed partition: 20% for the bank (2,873 um2
+planned on 15%, 2,999 um2 final) and 21% for the sequencer (3,828 and 4,029 um2). Both
+cores are 92.88 um tall, so that the sequencer stands beside the two south banks with the
+crossbar north of it and the top's rows line up, and each width follows from its area. Heights are whole rows (0.27 um) and widths whole sites (0.054 um).
 
 .. list-table:: Figures from synthesis and ``make floorplan`` of each partition
    :header-rows: 1
@@ -690,9 +691,9 @@ area. Heights are whole rows (0.27 um) and widths whole sites (0.054 um).
    * - with scan flops
      - 2,437 um2
      - 3,247 um2
-   * - with spares (2.5%) and growth (15%)
-     - 2,873 um2
-     - 3,828 um2
+   * - with spares (2.5%) and growth (20% and 21%)
+     - 2,998 um2
+     - 4,027 um2
    * - macros
      - 4 x 8.36 x 33.6 = 1,124 um2
      - 2 x 14.63 x 6.0 = 176 um2
@@ -700,21 +701,22 @@ area. Heights are whole rows (0.27 um) and widths whole sites (0.054 um).
      - 53% - 0.8% = 52.2%
      - 54% - 0.8% = 53.2%
    * - core area
-     - 3,997 / 0.522 = 7,657 um2
-     - 4,004 / 0.532 = 7,526 um2
+     - 4,122 / 0.522 = 7,896 um2
+     - 4,203 / 0.532 = 7,901 um2
    * - core height
-     - sqrt(7,657 x 1.125) = 92.81 um, rounded up to 344 rows, 92.88 um
-     - the bank's, 92.88 um
+     - 344 rows, 92.88 um
+     - 344 rows, 92.88 um
    * - core width
-     - 7,657 / 92.88 = 82.44 um, rounded up to 82.46 um
-     - 7,526 / 92.88 = 81.03 um, rounded up to 81.05 um
+     - 7,896 / 92.88 = 85.02 um, rounded up to 85.05 um
+     - 7,901 / 92.88 = 85.07 um, rounded up to 85.10 um
    * - die, 1.08 um margin
-     - 84.62 x 95.04 um
-     - 83.21 x 95.04 um
+     - 87.21 x 95.04 um, 8,288 um2
+     - 87.26 x 95.04 um, 8,293 um2
 
-After rounding the cores hold 7,659 and 7,528 um2. On the placed databases
+The die areas lie inside the locked outline goals (bank 8,130 to 8,440 um2, sequencer
+8,105 to 8,410 um2). On the placed databases of commit 5152a4d
 ``scripts/check_floorplan.tcl`` finds a planned utilization of 52.9% (bank) and 53.7%
-(sequencer), against 48.2% and 47.2% as placed, before the tree and repair.
+(sequencer), against 46.7% and 45.1% as placed, before the tree and repair.
 
 The first estimate used 0.11 um2 a cell. The netlists average 0.14 um2 (bank) and
 0.16 um2 (sequencer), because flops take 44% and 51% of their cell area. The bank's
@@ -750,8 +752,8 @@ Top level
 
 The top's die follows from the two partition outlines:
 
-- Width: 2 x (4 um edge strip + 84.62 um bank + 11 um gap) + 83.21 um sequencer =
-  282.45 um, rounded up to whole sites of the core, 282.47 um.
+- Width: 2 x (4 um edge strip + 87.21 um bank + 11 um gap) + 87.26 um sequencer =
+  291.68 um, rounded up to whole sites of the core, 291.71 um.
 - Height: 2 x (4 um + 95.04 um) + 10 um channel = 208.08 um, rounded up to whole
   rows, 208.17 um. The rounding widens the channels to about 10.1 um.
 
@@ -763,14 +765,14 @@ The top's die follows from the two partition outlines:
      - die
      - core
    * - ``rsq_bank``
-     - (0, 0) to (84.62, 95.04)
-     - (1.08, 1.08) to (83.54, 93.96), 344 rows
+     - (0, 0) to (87.21, 95.04)
+     - (1.08, 1.08) to (86.13, 93.96), 344 rows
    * - ``rsq_seq``
-     - (0, 0) to (83.21, 95.04)
-     - (1.08, 1.08) to (82.13, 93.96), 344 rows
+     - (0, 0) to (87.26, 95.04)
+     - (1.08, 1.08) to (86.18, 93.96), 344 rows
    * - ``rsq_top``
-     - (0, 0) to (282.47, 208.17)
-     - (1.08, 1.08) to (281.39, 207.09), 763 rows
+     - (0, 0) to (291.71, 208.17), 60,725 um2 (goal at most 62,700)
+     - (1.08, 1.08) to (290.63, 207.09), 763 rows
 
 .. list-table:: Placement, lower-left corners in die coordinates
    :header-rows: 1
@@ -782,37 +784,37 @@ The top's die follows from the two partition outlines:
      - reason
    * - ``u_bank0``
      - R0
-     - (4.00, 109.13)
+     - (4.03, 109.15)
      - partial-write pins west, spine pins toward the centre
    * - ``u_bank1``
      - MX
-     - (4.00, 4.00)
+     - (4.03, 4.01)
      - mirrored so its spine pins rise toward the centre
    * - ``u_bank2``
      - MY
-     - (193.86, 109.13)
+     - (200.53, 109.15)
      - mirrored so its partial-write pins face east
    * - ``u_bank3``
      - R180
-     - (193.86, 4.00)
+     - (200.53, 4.01)
      - both mirrors
    * - ``u_seq``
      - R0
-     - (99.63, 18.89)
+     - (102.29, 18.91)
      - centred between the banks, top edge 4.8 um above the channels
 
 The origins are the script's. ``place_macro`` then moves each instance by less than
 one track (48 nm) so that its pins lie on the top's routing tracks. The top floorplan
-(``make floorplan LEVEL=rsq_top``) reports side gaps of 11.05 and 10.97 um and
-channels of 10.10 um.
+(``make floorplan LEVEL=rsq_top``) at commit 7182423 reports side gaps of 11.05 and
+10.97 um and channels of 10.10 um.
 
-- The die is 282.47 x 208.17 um. A 4 um band along each die edge holds the port
+- The die is 291.71 x 208.17 um. A 4 um band along each die edge holds the port
   buffers and edge registers.
 - The banks sit at the corners beside their cores' edges. Between the two banks of
   a column runs a plain channel of about 10.1 um (the limit is 12 um). It carries the
   command ports from the die edge to the sequencer, because the top can cross a
   partition only on M7, which runs vertically.
-- The centre column between the banks is 105.2 um wide. From the south it holds the
+- The centre column between the banks is 109.3 um wide. From the south it holds the
   clock root, the top datapath's root gate, the always-on control, the APB block and the event
   registers (a band of 14.9 um), then the sequencer (18.89 to 113.93 um), then the
   spine registers and crossbar just above the channels, then the drain with its
@@ -823,7 +825,7 @@ channels of 10.10 um.
 - The floorplan script stops when a side gap is below 10 um, a channel wider than
   12 um, or the sequencer's top edge within 20 um of the north core edge.
 - The two gaps and the two channels are checked for overflow at global route before
-  any detailed routing. The top has not been routed yet.
+  any detailed routing.
 
 Against the earlier estimate of 252 x 205 um, the sequencer's 27 um of extra width
 and the banks' 1.7 um each make the die 30 um wider. The longest spine route into the

@@ -1,5 +1,5 @@
 Closure pass: partitions at their locked outlines, root gates at the partitions
-==============================================================================
+===============================================================================
 
 Every level was rebuilt by ``make`` from the commits named below and judged with
 ``signoff run signoff/NAME.toml --record``. The top's clock scheme was first tried at the
@@ -131,3 +131,41 @@ The last trial's spread of the top's own port registers was 380 to 502 ps agains
 440 ps. The sequencer's check in these trials rests on the second-pass sequencer, whose clk
 pin stands at its south-west corner; the rebuilt sequencer has it at the middle of its north
 edge, 127 um nearer the command ports.
+
+Sequencer
+---------
+
+Built at commit 5152a4d with ``THREADS=6``, its clk pin at the middle of its north edge.
+Detailed routing took 64 minutes (6,030 violations after the first pass, 0 after the
+fifth). The ECO stage added 2,107 cells for the 15 ps hold margin and routed 4,183 nets
+again. The first sign-off run failed only on its two pending hold rows, under which nothing
+failed any more; with the rows removed the second run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second pass
+     - this pass
+   * - verdict
+     - SIGNOFF FAIL, hold -0.0018 ns
+     - SIGNOFF PASS, 28 groups
+   * - die (um2)
+     - 7,909
+     - 8,294
+   * - setup, func SS (ns)
+     - +0.038
+     - +0.028
+   * - hold, func FF (ns)
+     - -0.0018
+     - +0.0117
+   * - utilization
+     - 56.4%
+     - 56.1%
+   * - clock pin slew (ps)
+     - 33
+     - 28.9
+
+The margin over-covers the flow's difference from sign-off at the sequencer (the flow read
++0.012 ns on the final database, sign-off +0.0117 ns). The hold buffers keep the
+sequencer 2.1 points over its 54% sizing target.

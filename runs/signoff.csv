@@ -25,18 +25,18 @@ rsq_seq,bench_idle_end_ns,5470
 rsq_seq,bench_idle_start_ns,570
 rsq_seq,bench_workload_end_ns,2922.9
 rsq_seq,bench_workload_start_ns,221.3
-rsq_seq,cell_area_um2,4029.29
-rsq_seq,core_area_um2,7528.3
-rsq_seq,die_area_um2,7908.66
+rsq_seq,cell_area_um2,4217.5
+rsq_seq,core_area_um2,7904.46
+rsq_seq,die_area_um2,8293.57
 rsq_seq,excepted_endpoints,0
 rsq_seq,exceptions,2
-rsq_seq,hold_slack_ns,-0.001785
+rsq_seq,hold_slack_ns,0.011689
 rsq_seq,period_ns,1.176
-rsq_seq,power_mw,8.27155
-rsq_seq,setup_slack_ns,0.038162
+rsq_seq,power_mw,8.26746
+rsq_seq,setup_slack_ns,0.028446
 rsq_seq,synth_cells,17959
-rsq_seq,timed_endpoints,22034
-rsq_seq,wire_length_um,163861
+rsq_seq,timed_endpoints,22066
+rsq_seq,wire_length_um,168170
 rsq_top,bench_beats_per_cycle,3.565
 rsq_top,bench_cycles,2298
 rsq_top,bench_idle_cycles,4166

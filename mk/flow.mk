@@ -39,7 +39,7 @@ define route_keys
 $(1)_cts_key := $$(call content_key,$$($(1)_place_key),flow/common.tcl flow/corners.tcl flow/cts.tcl $(if $(filter rsq_top,$(1)),flow/cts_top.tcl flow/clock_leaves.tcl))
 $(1)_grt_key := $$(call content_key,$$($(1)_cts_key),flow/common.tcl flow/corners.tcl flow/grt.tcl flow/congestion.py $(if $(filter rsq_top,$(1)),flow/grt_top.tcl))
 $(1)_route_key := $$(call content_key,$$($(1)_grt_key),flow/common.tcl flow/corners.tcl flow/route.tcl)
-$(1)_eco_key := $$(call content_key,$$($(1)_route_key),flow/common.tcl flow/corners.tcl flow/eco.tcl flow/extract.tcl flow/clock_leaves.tcl)
+$(1)_eco_key := $$(call content_key,$$($(1)_route_key),flow/common.tcl flow/corners.tcl flow/eco.tcl flow/extract.tcl flow/clock_leaves.tcl $(if $(filter rsq_top,$(1)),flow/eco_top.tcl))
 $(1)_finish_key := $$(call content_key,$$($(1)_eco_key),flow/common.tcl flow/corners.tcl flow/finish.tcl flow/stream.py)
 $(1)_abstract_key := $$(call content_key,$$($(1)_finish_key),flow/common.tcl flow/abstract.tcl)
 $(1)_picture_key := $$(call content_key,$$($(1)_finish_key),flow/picture.py)
@@ -100,7 +100,7 @@ $(call stamp,$(1),route): | $(call stamp,$(1),grt)
 # The last setup, hold and slew misses of the extracted routing are mended on the routed
 # database, which passes unchanged when there are none.
 $(call stamp,$(1),eco): | $(call stamp,$(1),route)
-	$(call run_stage,$(1),eco,8_eco,$(call openroad_run,flow/eco.tcl))
+	$(call run_stage,$(1),eco,8_eco,$(call openroad_run,$(if $(filter rsq_top,$(1)),flow/eco_top.tcl,flow/eco.tcl)))
 
 $(call stamp,$(1),finish): | $(call stamp,$(1),eco)
 	$(call run_stage,$(1),finish,9_final,$(call openroad_run,flow/finish.tcl))

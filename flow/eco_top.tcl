@@ -34,6 +34,32 @@ proc repair_design {args} {
     }
   }
   puts "eco: $added buffers at partition input pins over 150 ps"
+
+  # CLOCK DRIVERS
+  # The tree stage hangs several leaves on one BUFx4 of an early chain, and at sign-off eight
+  # leaf inputs behind such drivers read 0.52 ns of slew against the library's 0.32 ns. Repair
+  # leaves clock nets alone, so a clock buffer with a load over 200 ps at the slow corner takes
+  # the strongest buffer.
+  set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set resized 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"
+        || [[$output getNet] getSigType] ne "CLOCK" || [$inst getMaster] eq $strong} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+      }
+    }
+    if {$worst > 200.0} {
+      $inst swapMaster $strong
+      incr resized
+    }
+  }
+  puts "eco: $resized clock buffers with a load over 200 ps resized to BUFx12f"
   global_connect
   repair_design_only {*}$args
 }

@@ -169,3 +169,91 @@ failed any more; with the rows removed the second run passed.
 The margin over-covers the flow's difference from sign-off at the sequencer (the flow read
 +0.012 ns on the final database, sign-off +0.0117 ns). The hold buffers keep the
 sequencer 2.1 points over its 54% sizing target.
+
+Top
+---
+
+Built by ``make`` on the rebuilt partitions: floorplan to tree stage at commit 7182423,
+global route and detailed route there, and the ECO and finishing stages again at commit
+0f07ebf (the tree stage's figures below are from that build). The die is 291.71 x
+208.17 um (60,725 um2, goal at most 62,700 um2).
+
+The tree stage moved the top datapath's gate onto the root buffer's net, put five delay
+buffers ahead of the top's own tree, and left the partitions' port registers within -7 to
++4 ps of the top's mean (``cts: u_seq port registers at 470 ps, top mean 477 ps``). It fed
+23 leaves anew. After routing, on the ECO stage's extraction, every root gate met its gating
+check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - wake term
+     - slack after routing (ps)
+   * - bank 0 to 3
+     - ``pw<i>_valid``
+     - +118, +111, +110, +124
+   * - sequencer
+     - ``cmd0_valid``
+     - +87
+   * - top datapath
+     - ``u_bank1/sp_out_valid``
+     - +93
+
+Two faults remained after routing and are now mended in the top's ECO stage
+(``flow/eco_top.tcl``):
+
+- ``u_spine.route_q[1]`` to ``u_bank1/sp_in_data[17]`` missed setup by 0.052 ns at
+  sign-off. The net reached the bank's pin with 2.1 ns of slew and 0.69 ns of wire delay,
+  since a partition's view sets no slew limit at its input pins, and setup repair could not
+  buffer it (``RSZ-0075 makeBufferedNet failed``). The stage now buffers every partition
+  input pin over 150 ps (102 pins).
+- Eight leaf inputs behind the tree stage's BUFx4 chains read 0.52 ns of slew against the
+  library's 0.32 ns (the electrical group). Clock buffers whose loads read over 200 ps now
+  take a BUFx12f (3 buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - tree built
+     - +0.023
+     - 0.000
+   * - global route, after repair
+     - -0.245
+     - -0.236
+   * - detailed route
+     - -0.131
+     - -0.150
+   * - ECO (2,498 hold buffers in the first build), finished
+     - +0.031
+     - +0.010
+
+The top's sign-off run on the ECO of commit 0f07ebf (``signoff run --record``) passed 27
+groups, slack among them (setup +0.031 ns at SS, hold +0.0011 ns at FF), DRC, LVS, IR
+(0.77% VDD, 0.72% VSS), levels and goals (60,725 um2). It failed on nine clock-buffer
+inputs over 0.32 ns (``slew/func/SS: 9 pins over; worst clkbuf_leaf_1_clk_top_regs/A
+0.444 ns``), and port skew stayed open (``0.073493 ns (at most 0.0588),
+spare_c0_r4_flop0/CLK at 0.5465, mean 0.473; 4 of 193 port registers over``). The slow
+net runs from the crossbar round the sequencer to six leaves in the west gap. A trial that
+puts a BUFx12f halfway to such loads cleared them in the flow, but read hold -0.004 ns and
+was not signed off.
+
+Own checks on these databases: flat timing passes in func at both corners and in shift at
+SS, with the port-register clocks of all levels 0.025 ns apart at SS (was 0.148 ns); the IR
+split passes (VDD top plus worst partition 1.46%); the four-state run on the final netlists
+passes; SLVT share 2.0%, 4.6% and 2.1%; scan shift passes on both partitions (2 chains of
+1,715 flops, 8 chains of 646 and 647). Idle power and the top's scan shift were started but
+not finished before this record.
+
+Clean make signoff
+------------------
+
+``make signoff THREADS=5`` ran in a fresh clone with an empty build folder, started at
+commit 843789b. The clone was advanced to 0f07ebf before the top's stages began; those
+commits changed top files only, and the partitions' stage keys were equal. Both partitions
+passed their sign-off runs. The top's ECO stage stopped in detailed routing on
+``DRT-1231`` (a pin without an access point), so the top's sign-off run judged no layout.
+The ECO stage does not yet destroy and route again the nets that such an error names.

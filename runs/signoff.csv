@@ -44,16 +44,16 @@ rsq_top,bench_idle_end_ns,5470
 rsq_top,bench_idle_start_ns,570
 rsq_top,bench_workload_end_ns,2922.9
 rsq_top,bench_workload_start_ns,221.3
-rsq_top,cell_area_um2,1880.89
-rsq_top,core_area_um2,57747.5
-rsq_top,die_area_um2,58802.6
+rsq_top,cell_area_um2,2067.81
+rsq_top,core_area_um2,59649.8
+rsq_top,die_area_um2,60724.9
 rsq_top,excepted_endpoints,416
 rsq_top,exceptions,21
-rsq_top,hold_slack_ns,-0.007901
+rsq_top,hold_slack_ns,0.001091
 rsq_top,max_delays_ns,1.176
 rsq_top,period_ns,1.176
-rsq_top,power_mw,14.8363
-rsq_top,setup_slack_ns,-0.096699
+rsq_top,power_mw,155.84
+rsq_top,setup_slack_ns,0.031393
 rsq_top,synth_cells,7013
-rsq_top,timed_endpoints,12548
-rsq_top,wire_length_um,233097
+rsq_top,timed_endpoints,12504
+rsq_top,wire_length_um,255039

@@ -19,55 +19,75 @@ Run records are in [runs/](runs/README.md).
 
 ## Targets and results
 
+Figures come from the closure pass (runs/2026-12-23-closure.rst): the bank and the
+sequencer built by `make` at commit 5152a4d and the top at commit 0f07ebf, each judged by
+`signoff run signoff/NAME.toml --record`.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, 35/8 ps uncertainty | bank +0.047 / +0.001 ns (SIGNOFF PASS); sequencer +0.038 / -0.0018 ns; top -0.097 / -0.0079 ns (setup / hold) | `signoff run` per level, runs/2026-12-23-second-pass.rst |
-| throughput, four interleaved chains | at least 3.5 beats/cycle | 3.565 | bench `workload` (`make sim`; sign-off figure `bench_beats_per_cycle`) |
-| bench at every level | all runs pass | 11 of 11 runs pass at each level | `make ci`, commit a53f2fe (579 s, clean clone) |
-| mutants | 26/30 and 14/20 | bank 30/30, 20/20; sequencer 30/30, 20/20; top 27/30, 20/20 | `make ci`, commit a53f2fe; the same at commit 55d4010 (`signoff run ... --only mutants`) |
-| coverage | 90% of lines and branches | 100% and 100% | `make ci`, commit a53f2fe |
-| cells, synthesized | bank 21,000, sequencer 19,000, top 14,000 (est.) | 15,842; 17,959; 7,013 | `make synth`, this commit |
-| placed WNS at SS | no worse than -0.059 ns | bank +0.090, sequencer +0.075, top +0.132 | `make place`, runs/ |
-| utilization | bank 53%, sequencer 54% (sizing target) | bank 48.2% placed, 54.6% routed; sequencer 47.2% placed, 56.4% routed (sign-off count) | `make place`, `signoff run` |
-| top channels | plain channels at most 12 um | 10.10 um channels, gaps 11.05 and 10.99 um beside the sequencer, no global-route overflow | `make floorplan LEVEL=rsq_top`, runs/ |
-| IR drop | partition 1.5%, top 1.0%, sum 2.5% | bank 0.54%, sequencer 0.69%; the top passes its 1.0% on both nets | `signoff run` per level, `scripts/ir_split.py` |
-| idle power | at most 15% of full load | 2.5% on the first-pass final netlists with parasitics | `make idle_power` |
-| SLVT share | at most 35% per level | bank 7.2%, sequencer 10.5%, top 7.7% of synthesized cells; final netlists 2.3%, 5.0% and 1.2% | `build/LEVEL/1_synth_cells.txt`, `scripts/vt_share.tcl` |
-| spare cells | 2% of cell area, a group in every 25 um square | bank 3.27%, sequencer 2.87%, top 6.14% of placed cell area | `make place` |
-| change A / change B | at most 30 spare cells each | A: 3 flops and 13 gates by synthesis, ECO not yet redone for this patch; B: 5 spare cells, placement unchanged | `flow/synth.tcl` on the patched bank (doc/plan.rst), `make eco_b` |
-| scan | full scan, chains shift whole | bank 2 chains of 1,715 flops, sequencer 8 chains (5,157 flops), top 8 chains (21,227 flops through all levels) shift whole through the routed databases | `make scan_shift LEVEL=rsq_top` |
+| core clock, setup at SS 0.63 V 100 C | 1.176 ns, 35 ps uncertainty | bank +0.009 ns, sequencer +0.028 ns, top +0.031 ns | `signoff run` per level |
+| hold at FF | 8 ps uncertainty | bank +0.0052 ns, sequencer +0.0117 ns, top +0.0011 ns | `signoff run` per level |
+| sign-off verdict | SIGNOFF PASS | bank PASS, sequencer PASS, top FAIL on clock-buffer slew (electrical, 9 pins), port skew open | `signoff run` per level |
+| outline | bank 8,130 to 8,440 um2, sequencer 8,105 to 8,410 um2, top at most 62,700 um2 | 8,288, 8,294 and 60,725 um2 | `signoff run` (goals) |
+| throughput, four interleaved chains | at least 3.5 beats/cycle | 3.565 | bench `workload`, every level's sign-off run |
+| bench at every level | all runs pass | 11 of 11 runs pass at each level; RTL and the final netlists (gatesim) | `signoff run` per level |
+| mutants | 26/30 and 14/20 | bank 30/30, 20/20; sequencer 30/30, 20/20; top 27/30, 20/20 | `signoff run` per level |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff run` per level |
+| wake gating checks (root gates) | met at SS | +87 to +124 ps after routing, before the ECO stage (was -0.097 ns) | `flow/eco_top.tcl` input, runs/ |
+| port-register clocks, partitions against the top | within 60 ps (own check) | -7 to +4 ps at the tree stage | `flow/cts_top.tcl` log |
+| utilization | bank 53%, sequencer 54% (sizing target) | bank 54.5%, sequencer 56.1% with the hold buffers of the 15 ps ECO margin | `signoff run` |
+| top channels | plain channels at most 12 um | 10.10 um channels, gaps 11.05 and 10.97 um beside the sequencer, no global-route overflow | `make floorplan LEVEL=rsq_top` |
+| IR drop | partition 1.5%, top 1.0%, sum 2.5% | bank 0.67%, sequencer 0.69%, top 0.77%; top plus worst partition 1.46% (VDD) | `signoff run` per level, `scripts/ir_split.py` |
+| idle power | at most 15% of full load | 2.5% on the second-pass final netlists; the closure netlists' run was not finished | `make idle_power` |
+| SLVT share | at most 35% per level | bank 2.8% and sequencer 6.6% of placed cells | `scripts/check_floorplan.tcl` on the placed databases |
+| spare cells | 2% of cell area, a group in every 25 um square | bank 3.16%, sequencer 3.17% of placed cell area | `scripts/check_floorplan.tcl` |
+| change A / change B | at most 30 spare cells each | A: 3 flops and 13 gates by synthesis, its ECO on the routed base not yet done; B: 5 spare cells on the placed base | `flow/synth.tcl` on the patched bank, `make eco_b` |
+| scan | full scan, chains shift whole | bank 2 chains of 1,715 flops, sequencer 8 chains (5,173 flops) shift whole through the final databases; top 8 chains (21,227 flops) on the second pass; the closure run was not finished | `scripts/scan_shift.tcl` |
 | layers | partitions M1 to M6, top M1 to M7 | as set in the flow | `flow/common.tcl` |
-
 
 ## Status
 
-Every level is built to GDS by `make` and has a full sign-off run on record (runs/). The
-bank passes the sign-off (SIGNOFF PASS). The sequencer misses hold by 1.8 ps on four
-command inputs. The top misses the gating check of three root gates' die-port wake terms
-by up to 0.097 ns, and hold by 7.9 ps on the partial-write inputs. These misses stand in
-`signoff/pending` with their causes.
+Every level is rebuilt at its locked outline. The bank and the sequencer pass their
+sign-off runs (SIGNOFF PASS) on their final GDS. The top's sign-off run passes 27 groups, slack included (setup +0.031 ns, hold
++0.0011 ns), DRC, LVS and the levels group. It fails on nine clock-buffer inputs over the
+library's 0.32 ns slew (electrical), and port skew stays open (4 of 193 port registers up to
+0.073 ns from the mean, limit 0.059 ns). Both stand in `signoff/pending` with their causes.
+Flat timing passes in func at both corners with the port-register clocks of all levels within
+0.025 ns, and the IR split and the four-state run pass (runs/2026-12-23-closure.rst).
+
+One `make signoff` from a clean checkout was run (started at 843789b, its clone advanced to
+0f07ebf before the top's stages, which changed top files only, so the partitions' stage keys
+were equal): both partitions passed their sign-off runs, and the top stopped in its ECO stage on
+DRT-1231 (a pin without an access point in detailed routing), so its sign-off run judged no
+layout. The top's figures above come from `make` in the working build.
 
 ## RTL freeze
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a
 failing test. The wake terms keep their same-cycle path from the die ports, since the
-interface specifies that a transfer which wakes a partition waits exactly one cycle. The
-first pass missed their gating check by up to 0.18 ns at the tree estimate, and the split
-of each enable's last OR before placement brought that to +0.024 ns. The remaining miss
-after routing lies in the wires and the four-input OR of the command valids, and is to be
-closed in the layout.
+interface specifies that a transfer which wakes a partition waits exactly one cycle. Their
+gating checks are met in the layout: each partition's root gate now stands at the
+partition's clk pin, at the end of an ungated feed (doc/plan.rst, wake budget).
 
-| level | cells, synthesized | cells, placed and routed | cell area (um2) | die (um) | core (um) | utilization |
-|---|---|---|---|---|---|---|
-| rsq_bank | 15,842 | 21,579 | 2,999 | 84.618 x 95.04 | 82.458 x 92.88 | 54.6% (target 53%) |
-| rsq_seq | 17,959 | 24,091 | 4,029 | 83.214 x 95.04 | 81.054 x 92.88 | 56.4% (target 54%) |
-| rsq_top | 7,013 | 12,500 | 1,881 | 282.47 x 208.17 | 280.31 x 206.01 | 73.0% with the partitions |
+| level | cells, synthesized | cell area, final (um2) | die (um) | core (um) | utilization |
+|---|---|---|---|---|---|
+| rsq_bank | 15,842 | 3,123 | 87.21 x 95.04 | 85.05 x 92.88 | 54.5% (target 53%) |
+| rsq_seq | 17,959 | 4,217 | 87.26 x 95.04 | 85.10 x 92.88 | 56.1% (target 54%) |
+| rsq_top | 7,013 | 2,068 | 291.71 x 208.17 | 289.55 x 206.01 | 73.3% with the partitions |
 
-The placed figures of the partitions are the sign-off command's counts. The top's are
-counted on its final database without fillers, taps and the partitions' cells.
+Cell area and utilization are the sign-off command's figures.
 
 Known open items:
 
+- Top electrical: nine clock-buffer inputs over 0.32 ns of slew on one tree net that runs
+  round the sequencer to the west gap (`signoff/pending`).
+- Top port skew: four port registers up to 0.073 ns from the mean (limit 0.059 ns), the
+  worst a spare flop at a chain head (`signoff/pending`).
+- The clean `make signoff` stopped at the top's ECO stage on DRT-1231. The closure notes in
+  "signoff help closing" give the remedy (destroy the named nets' wires and route again),
+  which the ECO stage does not yet do.
+- Utilization is over the sizing targets (bank 54.5% against 53%, sequencer 56.1% against
+  54%) by the hold buffers of the 15 ps ECO margin. The locked outline goals pass.
 - Three top-level mutants survive, and no test within the specification can show them
   at a port. The mutant bars are met.
   - Step generator 0's prefetch flag `next_full` and the ERR_STATUS pulse register
@@ -80,29 +100,14 @@ Known open items:
     no register of it would change, so the extra edges change nothing, and
     `BANK3_STATUS[3]` shows the gate's enable rather than its clock. The bench probes
     nothing inside the design. The idle power check sees this mutant.
-
-  With each of the three patched into a scratch copy, every bench run gave the same
-  port values in every cycle as the unchanged design.
-- Change A's first trial missed setup by 0.371 ns at the placement estimate, because the
-  win was decided in the cycle that drives the pipeline hold. `eco/change_a.patch` now
-  registers the eighth loss in the hold flop, and its bench run `write_port` passes in
-  `make eco_sim_a`. `scripts/eco_change_a.tcl` still builds the first trial, so the ECO,
-  its spare-cell count, its placement check and its timing have to be redone for the
-  new patch.
+- Change A's ECO on the routed base, its spare-cell count, equivalence and timing, the
+  respin's sign-off configurations and the respin views are not done. `eco/change_a.patch`
+  registers the eighth loss, and its bench run `write_port` passes in `make eco_sim_a`.
 - The four-state run on netlists starts unreset data registers from four start states
   (zeros, ones, two seeds) rather than X, since gate-level X pessimism at reconvergent
   decode otherwise reports unknowns that cannot occur. The RTL run is fully four-state.
-- Flat timing fails on the first-pass netlists (func/SS setup -0.201 ns, FF hold
-  -0.098 ns), and so does its port-register clock check: the bank copies' port registers
-  arrive up to 132 ps after the sequencer's (limit 60 ps), because the feeds to the far
-  banks are longer than the tree to the top's registers. On this pass's netlists flat
-  timing fails in the same two ways (func/SS setup -0.162 ns on the sequencer's wake
-  check, port-register clocks 148 ps apart), and the IR split passes (runs/).
-- The top's LVS fails: its GDS stream adds each partition's standard cells into the kit's
-  cells of the same name, so rsq_seq is not drawn as in its library (`signoff/pending`).
-- `make signoff` as a whole (every level rebuilt from a clean checkout, then all checks)
-  has not been run. Its steps have each been run on their own.
-
+- Idle power and the top's scan shift were not rerun to completion on the closure
+  netlists.
 
 ## Building and testing
 

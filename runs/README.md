@@ -25,8 +25,21 @@ row says `signoff`.
 | top, commit c4f6124 | rsq_top | global route | -0.195 | -0.569 | -0.048 | 0 | | 1812 | 72.8% |
 | top, commit c4f6124 | rsq_top | routed, ECO, GDS | -0.121 | -0.246 | +0.001 | 0 | 0 | | |
 | top, signoff --record | rsq_top | SIGNOFF FAIL (see record) | -0.097 | | -0.0079 | | | | |
+| bank, commit 5152a4d, THREADS=6 | rsq_bank | routed, ECO, GDS | +0.006 | 0 | +0.005 | 0 | 0 | 3123 | 54.5% |
+| bank, signoff --record | rsq_bank | SIGNOFF PASS | +0.009 | 0 | +0.0052 | | 0 | 3123 | 54.5% |
+| sequencer, commit 5152a4d, THREADS=6 | rsq_seq | routed, ECO, GDS | +0.028 | 0 | +0.012 | 0 | 0 | 4217 | 56.1% |
+| sequencer, signoff --record | rsq_seq | SIGNOFF FAIL (only its stale pending hold rows) | +0.028 | 0 | +0.0117 | | 0 | 4217 | 56.1% |
+| sequencer, signoff --record, rows removed | rsq_seq | SIGNOFF PASS | +0.028 | 0 | +0.0117 | | 0 | 4217 | 56.1% |
+| top, commit 7182423 | rsq_top | global route | -0.245 | -0.544 | -0.236 | 0 | | 1872 | 72.9% |
+| top, commit 7182423 | rsq_top | routed, ECO, GDS | -0.052 | -0.091 | +0.011 | 0 | 0 | 2058 | 73.2% |
+| top, signoff --record | rsq_top | SIGNOFF FAIL (slack, clocks, electrical) | -0.052 | | +0.0007 | | 0 | 2058 | 73.2% |
+| top, ECO at commit 0f07ebf | rsq_top | ECO, GDS | +0.031 | 0 | +0.010 | 0 | 0 | 2068 | 73.3% |
+| top, signoff --record | rsq_top | SIGNOFF FAIL (electrical), clocks open | +0.031 | | +0.0011 | | 0 | 2068 | 73.3% |
+| clean make signoff, 843789b to 0f07ebf, THREADS=5 | all | partitions SIGNOFF PASS, top stopped in ECO (DRT-1231) | | | | | | | |
 
 Records, newest first:
+
+- [2026-12-23-closure.rst](2026-12-23-closure.rst): partitions at their locked outlines, root gates at the partitions' clk pins, the top's feeds balanced, LVS and DRC clean at the top
 
 - [2026-12-23-views.rst](2026-12-23-views.rst): the hand-off views and spare maps of the second pass, and why the SDC is written for each corner
 - [2026-12-23-respin-patches.rst](2026-12-23-respin-patches.rst): change A with the eighth loss registered, change B's bench run, gate counts and the patched trees' bench runs

@@ -94,7 +94,6 @@ proc repair_design {args} {
   }
   puts "eco: $repeated clock nets with loads over 250 ps repeated"
 
-  move_late_port_registers 40.0
   global_connect
   repair_design_only {*}$args
 }
@@ -160,11 +159,10 @@ proc repeat_clock_loads {driver loads} {
 }
 
 # PORT REGISTERS
-# Port registers are those that an input port other than a clock reaches, scan inputs included,
-# and those that reach an output port. After routing, four of them on late leaves (the bottom strip
-# under the sequencer and the far end of the west channel) read up to 74 ps after the mean at the
-# slow corner, over the 59 ps port skew limit. Each one later than the mean by more than margin
-# takes its clock from the net ahead of its leaf buffer, one level at a time, at most two levels.
+# Those that an input port other than a clock reaches, scan inputs included, and those that reach
+# an output port. Their spread about the mean arrival is reported after the first round.
+# Hanging the late ones on the net ahead of their leaf buffer was tried: it took 20 ps off them
+# but gave three clock pins 157 ps of slew at the typical corner, so they keep their leaves.
 proc port_register_arrivals {} {
   set flops [dict create]
   foreach pin [all_registers -edge_triggered -rise_clock clk -clock_pins] {
@@ -186,34 +184,6 @@ proc port_register_arrivals {} {
     }
   }
   return $arrivals
-}
-
-proc move_late_port_registers {margin} {
-  set arrivals [port_register_arrivals]
-  set values [dict values $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set moved 0
-  dict for {pin arrival} $arrivals {
-    set clock_pin [sta::sta_to_db_pin $pin]
-    for {set level 0} {$level < 2 && $arrival > $mean + $margin} {incr level} {
-      set leaf [lindex [lmap iterm [[$clock_pin getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-      if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
-        break
-      }
-      set parent [[$leaf findITerm A] getNet]
-      if {[llength [$parent getBTerms]] > 0} {
-        break
-      }
-      $clock_pin disconnect
-      $clock_pin connect $parent
-      set arrival [get_property $pin arrival_max_rise]
-      incr moved
-    }
-    if {$arrival > $mean + $margin} {
-      puts [format "eco: port register %s stays %.1f ps after the mean" [get_full_name $pin] [expr {$arrival - $mean}]]
-    }
-  }
-  puts [format "eco: %d port register clock pins moved up the tree; mean %.1f ps over %d registers" $moved $mean [dict size $arrivals]]
 }
 
 # PIN ACCESS
@@ -249,7 +219,7 @@ proc detailed_route {args} {
 source flow/eco.tcl
 
 # SECOND ROUND
-# The first round times its repeaters, moved clock pins and hold buffers on estimates, and a
+# The first round times its repeaters and hold buffers on estimates, and a
 # trial with repeaters alone ended 4 ps short of hold after routing. The routed result is
 # extracted again, and hold under the margin is repaired on that extraction and routed in place.
 set env(EXTRACT_ODB) $build_dir/8_eco.odb

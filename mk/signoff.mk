@@ -42,13 +42,16 @@ ir_split:
 # beside the top's build. A failing step does not stop the rest, and the last line gives the
 # verdict. Each level's scan run reads the database that its sign-off configuration names as odb.
 SIGNOFF_FLAGS ?= --record
+# The top's build runs mostly alone once the partitions' sign-off runs end, so it may take more
+# threads than each partition; the stage keys do not depend on either count.
+TOP_THREADS ?= $(THREADS)
 PARTITION_TARGETS = $(foreach partition,$(PARTITIONS),$(foreach stage,$(FINAL_STAGE) abstract picture,$(call stamp,$(partition),$(stage))))
 
 signoff:
 	@status=0; failed=""; \
 	  $(MAKE) --no-print-directory -j2 $(PARTITION_TARGETS) || { status=1; failed="$$failed partitions"; }; \
 	  mkdir -p $(BUILD); \
-	  ( $(MAKE) --no-print-directory $(FINAL_STAGE) picture LEVEL=rsq_top > $(BUILD)/rsq_top_make.log 2>&1; \
+	  ( $(MAKE) --no-print-directory $(FINAL_STAGE) picture LEVEL=rsq_top THREADS=$(TOP_THREADS) > $(BUILD)/rsq_top_make.log 2>&1; \
 	    echo $$? > $(BUILD)/rsq_top_make.status ) & \
 	  for level in $(PARTITIONS); do \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || { status=1; failed="$$failed signoff-$$level"; }; \

@@ -130,7 +130,8 @@ through placement, `signoff run --early` on every level and the floorplan check.
 
 `LEVEL` is `rsq_bank`, `rsq_seq` or `rsq_top`; the top is built on the partitions'
 routed abstracts, which make builds first. `THREADS` (default 4) pins the thread
-count, and results repeat at a fixed count. Each stage is keyed by the content of its
+count, and results repeat at a fixed count; `TOP_THREADS` (default `THREADS`) sets the
+top's count in `make signoff`. Each stage is keyed by the content of its
 inputs, so make redoes a stage only when a script, source or setting behind it
 changed. Point `build/` at a cache folder to keep results between checkouts.
 

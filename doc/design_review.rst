@@ -119,8 +119,11 @@ First review
        with the base arbiter's rule, with a win that does not hold the pipeline, and
        with the win at the ninth loss.
 
-       Trial ECO on the placed bank: ``scripts/eco_change_a.tcl`` builds the first
-       trial and has not been redone for the registered loss.
+       Respin build (``make respin``): change A on the routed base bank takes 29 spare
+       cells (3 flops, 26 gates), and its paths into ``hold`` meet setup by 0.203 ns at
+       the slow corner on the extracted routing (0.189 ns at the placement estimate
+       before routing). The respin netlist is proved equal to the synthesized patched
+       RTL by the sign-off's equivalence check.
 
        In the base, bench run ``data`` holds the adder pipelines in mid-chain with
        late, jittered L2 credits and checks every lane, which exercises the ``hold``
@@ -145,8 +148,8 @@ First review
      - The adder's last stage registers a special-result flag for each lane in the
        base, since that flag selects the special result. Change B is then an OR of
        four flags, one sticky flop and the spare output, about 7 cells.
-     - Trial ECO on the placed bank (in progress), which counts the spare cells
-       used.
+     - Respin build (``make respin``): change B on the result of change A takes 8
+       spare cells (1 flop, 7 gates).
 
        Respin bench run ``special`` (in ``eco/change_b.patch``, run by ``make
        eco_sim_b``): each bank's adders make +inf, -inf and NaN from finite and special

@@ -970,7 +970,7 @@ script on the routed base database, proved equivalent to the patched RTL.
 
    * - change
      - what the base provides
-     - cells *(est.)*
+     - spare cells
      - limit
    * - A
      - The write arbiter's request and grant nets, the registered ``hold`` of the
@@ -979,7 +979,7 @@ script on the routed base database, proved equivalent to the patched RTL.
        eighth straight loss is ORed into the D input of the ``hold`` flop, so the
        pipeline holds in the next cycle, the sum stage does not write, and the head
        takes the port. ``hold`` still comes straight from its flop.
-     - 3 flops and 13 gates (synthesis)
+     - 3 flops and 26 gates
      - 30
    * - B
      - The registered infinity-or-NaN flag of each lane at the adder's last stage,
@@ -987,18 +987,51 @@ script on the routed base database, proved equivalent to the patched RTL.
        ``BANK<i>_STATUS``. The change ORs the four flags, keeps a sticky flag
        cleared by the core reset and drives ``eco_out[0]``. The top ties the bank's
        ``eco_in`` low, so no APB write can clear the flag.
-     - 1 flop and 4 gates (synthesis)
+     - 1 flop and 7 gates
      - 30
 
 Both changes touch only the bank, which has 514 spare cells (44 groups of 11 and two
-of 15, tie cells not counted). The counts are what ``flow/synth.tcl`` adds to the base
-when run on a copy with the patch in ``eco/`` applied. For A its ``keep_hierarchy``
+of 15, tie cells not counted). The spare cells are those of the respin build below.
+Synthesis maps each change onto the whole library with fewer cells (3 flops and 13 gates
+for A, 1 flop and 4 gates for B), but the spares offer six gate types only. The synthesis
+counts are what ``flow/synth.tcl`` adds to the base when run on a copy with the patch in
+``eco/`` applied. For A its ``keep_hierarchy``
 line also named the arbiter and the credit block, which grew from 4 to 19 cells and
 from 158 to 159, and B's flag was synthesized alone (its port buffers and tie cell not
 counted, as the base has them). The whole bank moves by about 20 cells between runs
 that differ only in a net name, so its total (15,842 in the base, 15,865 with A,
-15,848 with B) does not resolve a change this small. The changes are tried as ECOs on
-the placed base bank, and the trial gives the spare-cell counts.
+15,848 with B) does not resolve a change this small.
+
+Respin build
+------------
+
+``make respin`` starts from a copy of the routed base bank (``9_final.odb``, the database
+that the base was signed off on, with its fill). Change A is made on it and change B on
+the result. For each change:
+
+- The sources with the patches up to that change are synthesized by ``flow/synth.tcl``.
+- ``scripts/eco_patch.py`` compares that netlist with the database's netlist, register by
+  register, on random vectors. Registers match by name, and the six FIFO read-address
+  flops that synthesis leaves unnamed are paired by the registers their value reaches.
+  The changed registers and outputs are the targets. Their fan-in in the new netlist is
+  followed back to nets that the database already has. A net is taken from the database
+  when it equals a database net (or its inverse), and a net that the database lacks may
+  be rebuilt from at most six database nets. ABC's ``cec`` proves each such match before
+  it is used.
+- The logic between those nets and the targets is mapped by ABC onto the spare gate types
+  alone (``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AOI22x1``, ``AO22x1``, ``XOR2x1``), and new
+  registers go to spare ``SDFHx1`` flops.
+- ``scripts/eco_change.tcl`` gives each gate and flop the free spare of its type nearest
+  to what it connects to, connects it, and compares the changed database with the new
+  netlist again on fresh vectors. Only the nets whose pins changed lose their wires and
+  are routed again (incremental global route, then the detailed router). The script fails
+  on more than 30 spare cells, on any routing violation or unrouted net, and on any
+  instance added, removed, moved or resized.
+
+The spare flops keep their clock, scan enable and scan input, so the chains are as in the
+base. The respin then goes through the flow's finishing and abstract stages. The sign-off
+configuration ``signoff/rsq_bank_respin.toml`` proves its netlist equal to the synthesized
+patched RTL and compares its layout with the base.
 
 Rows alternate between the macro pairs, so inside a pass the sum stage never writes
 one pair in two cycles running, and only the change from one pass to the next can

@@ -5,32 +5,16 @@ proc plain_name {name} {
   return [regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} $name] {}]
 }
 
-proc find_register {name} {
+proc find_register {name renamed} {
+  if {[dict exists $renamed $name]} {
+    return [[ord::get_db_block] findInst [dict get $renamed $name]]
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && [plain_name [$inst getName]] eq $name} {
       return $inst
     }
   }
   error "no flop for register $name"
-}
-
-# The flops have only QN, so a register's own value is the output of an inverter on QN where
-# synthesis kept one, and of a spare inverter otherwise.
-proc inverted_output {name} {
-  return [[[find_register $name] findITerm QN] getNet]
-}
-
-proc true_output {name} {
-  set net [inverted_output $name]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match INVx* [[$inst getMaster] getName]] && ![is_spare $inst]} {
-      return [[$inst findITerm Y] getNet]
-    }
-  }
-  set inverter [take_spare INVx1 [inst_centre [$net getName]]]
-  wire $inverter A $net
-  return [output_net $inverter]
 }
 
 # SPARE GROUPS
@@ -55,45 +39,49 @@ proc is_free {inst} {
   return 1
 }
 
-proc inst_centre {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set net [$block findNet $name]
-    set inst [[lindex [$net getITerms] 0] getInst]
+proc free_spares {} {
+  set spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_spare $inst] && ![string match *_tie [$inst getName]] && [is_free $inst]} {
+      dict lappend spares [[$inst getMaster] getName] $inst
+    }
   }
+  return $spares
+}
+
+proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Takes the free spare of one master nearest a point, and marks it taken by its use.
-proc take_spare {master point} {
-  lassign $point x y
-  set best NULL
-  set best_distance 1e9
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_spare $inst] || [[$inst getMaster] getName] ne "${master}_ASAP7_75t_L" || ![is_free $inst]} {
-      continue
-    }
-    lassign [inst_centre [$inst getName]] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+# A net stands where its driver is, or its port.
+proc net_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [inst_centre [$iterm getInst]]
     }
   }
-  if {$best eq "NULL"} {
-    error "no free $master spare left"
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
-  # Its inputs leave the tie now, so the next search sees it taken.
-  foreach iterm [$best getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
-      wire $best [[$iterm getMTerm] getName] NULL
-    }
+  return [inst_centre [[lindex [$net getITerms] 0] getInst]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+proc centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
   }
-  puts [format "eco: %s %s at %.1f um from (%.1f, %.1f)" $master [$best getName] $best_distance $x $y]
-  return $best
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
 # CONNECTIONS
@@ -112,41 +100,17 @@ proc wire {inst pin net} {
   $inst setDoNotTouch $kept
 }
 
-# A spare gate's output pin has no net in the base; a spare flop's QN has its scan net.
-proc output_net {inst} {
-  set pin [expr {[$inst findITerm QN] ne "NULL" ? "QN" : "Y"}]
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_out]
-    wire $inst $pin $net
-  }
-  return $net
-}
-
-proc gate {master point args} {
-  set inst [take_spare $master $point]
-  foreach {pin net} $args {
-    wire $inst $pin $net
-  }
-  return $inst
-}
-
-# COUNT
-proc count_spares {limit} {
-  set counts {}
-  set total 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_spare $inst] && ![string match *_tie [$inst getName]] && ![is_free $inst]} {
-      dict incr counts [[$inst getMaster] getName]
-      incr total
+# NET PINS
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set pins [$net getName] [lsort [concat \
+        [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+        [lmap bterm [$net getBTerms] {$bterm getName}]]]
     }
   }
-  dict for {master count} $counts {
-    puts [format "eco: spare %-22s %d" $master $count]
-  }
-  puts "eco: spare cells used $total of $limit"
-  return $total
+  return $pins
 }
 
 # PLACEMENT CHECK
@@ -172,8 +136,11 @@ proc compare_placement {base_file eco_file} {
     if {![dict exists $eco $name]} {
       puts "eco: placement: $name removed"
       incr faults
+    } elseif {[lindex [dict get $eco $name] 0] ne [lindex $place 0]} {
+      puts "eco: placement: $name resized from [lindex $place 0] to [lindex [dict get $eco $name] 0]"
+      incr faults
     } elseif {[dict get $eco $name] ne $place} {
-      puts "eco: placement: $name changed from {$place} to {[dict get $eco $name]}"
+      puts "eco: placement: $name moved from {$place} to {[dict get $eco $name]}"
       incr faults
     }
   }

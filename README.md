@@ -123,7 +123,8 @@ through placement, `signoff run --early` on every level and the floorplan check.
 | `make model` | the two Murphi models (needs the Debian package `rumur`); not in CI |
 | `make place LEVEL=rsq_bank` | one level up to a stage: `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish`, `abstract` |
 | `make signoff` | every level to GDS, then `signoff run` at each level and the project's own checks; not in CI |
-| `make eco_a`, `make eco_b` | the trial respin changes on the placed base bank |
+| `make respin` | the metal-only respin of the bank: change A and then change B on the routed base bank, their timing, GDS, SPEF, views and scan shift, in `build/respin/rsq_bank/`; `RESPIN_BASE=DIR` takes the base from another folder |
+| `make respin_signoff` | `make respin`, then `signoff run signoff/rsq_bank_respin.toml` |
 | `make eco_sim_a`, `make eco_sim_b`, `make eco_sim_ab` | all testbench runs on a copy of the sources with change A, change B or both applied |
 | `make views` | hand-off views of every level (GDS, LEF, Liberty, netlists, SPEF and SDC for each corner) and the spare-cell maps, in `build/views`; `REVISION=respin` takes `build/respin/LEVEL/9_final.odb`; not in CI |
 | `make spare_map` | the spare-cell maps alone, marking the cells that changes A and B take |

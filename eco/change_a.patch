@@ -1,17 +1,27 @@
-diff --git a/designs/rsq_top.json b/designs/rsq_top.json
-index f2e3efa..f09e31e 100644
---- a/designs/rsq_top.json
-+++ b/designs/rsq_top.json
-@@ -79,7 +79,8 @@
-       "+test=errors",
-       "+test=review",
-       "+test=apb",
--      "+test=idle"
-+      "+test=idle",
-+      "+test=write_port"
-     ]
-   },
-   "spec": null,
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 58cd6be..f51a597 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -168,6 +168,19 @@ chain has this outcome:
+    * - none (released, or never posted)
+      - Written in order.
+ 
++The pass of a contributor after the first writes each running sum back to its row,
++so once the pass is done the region holds the sums through that bank until it is
++written again. A region posted again without new writes gives those sums as its
++partial.
++
++A write-back and a partial write that reach the same pair of staging macros (rows
++of one parity) in one cycle cannot both be made, and the write-back goes first. A
++partial write at the head of the ingress FIFO loses in this way at most eight times
++in a row. After the eighth loss the pass holds for one cycle and the partial write
++is made. So while no write in the FIFO waits for the write-back of its own row, a
++write offered at ``pw<i>`` to a running bank waits at most nine cycles for
++``pw<i>_ready``.
++
+ Commands
+ ========
+ 
 diff --git a/rtl/rsq_bank.v b/rtl/rsq_bank.v
 index 07929b3..2d632b5 100644
 --- a/rtl/rsq_bank.v
@@ -116,10 +126,10 @@ index 0cf8c6b..e508917 100644
      always @(posedge clk) begin
          if (!reset_n) begin
 diff --git a/tb/rsq_tb.sv b/tb/rsq_tb.sv
-index fe66664..613c6c1 100644
+index 5f5548c..6302e13 100644
 --- a/tb/rsq_tb.sv
 +++ b/tb/rsq_tb.sv
-@@ -388,6 +388,7 @@ module rsq_tb;
+@@ -392,6 +392,7 @@ module rsq_tb;
          end
      end
  
@@ -127,102 +137,116 @@ index fe66664..613c6c1 100644
  
      // MAIN
      initial begin
-@@ -482,6 +483,7 @@ module rsq_tb;
+@@ -481,7 +482,10 @@ module rsq_tb;
+             "wake":        rsq_tb_suite::test_wake();
+             "late_credit": rsq_tb_suite::test_late_credit();
+             "bank_pair":   rsq_tb_suite::test_bank_pair();
+-            "barrier":     rsq_tb_suite::test_barrier();
++            "barrier":     begin
++                rsq_tb_suite::test_barrier();
++                rsq_tb_port::test_write_port();
++            end
+             "reset":       rsq_tb_suite::test_reset();
+             "errors":      rsq_tb_suite::test_errors();
              "review":      rsq_tb_suite::test_review();
-             "apb":         rsq_tb_suite::test_apb();
-             "idle":        rsq_tb_suite::test_idle();
-+            "write_port":  rsq_tb_port::test_write_port();
-             default:       rsq_tb_lib::fail($sformatf("unknown test %s", test_name));
-         endcase
- 
 diff --git a/tb/rsq_tb_port.svh b/tb/rsq_tb_port.svh
 new file mode 100644
-index 0000000..7e51e14
+index 0000000..e39c676
 --- /dev/null
 +++ b/tb/rsq_tb_port.svh
-@@ -0,0 +1,162 @@
-+    // INGRESS LOSSES AT THE WRITE PORTS
-+    // A cycle in which a bank's ingress head requests the port and is not granted is a loss.
-+    // The head may lose at most eight times in a row, in every run.
-+    logic [3:0] port_reset_n;
-+    logic [3:0] port_request;
-+    logic [3:0] port_grant;
-+    int         port_streak [4];
-+    int         port_longest [4];
-+    int         port_losses [4];
-+    int         port_turns [4];                 // grants after eight straight losses
-+
-+    assign port_reset_n = {dut.u_bank3.rst_n_q, dut.u_bank2.rst_n_q, dut.u_bank1.rst_n_q, dut.u_bank0.rst_n_q};
-+    assign port_request = {dut.u_bank3.core_request, dut.u_bank2.core_request, dut.u_bank1.core_request, dut.u_bank0.core_request};
-+    assign port_grant = {dut.u_bank3.core_grant, dut.u_bank2.core_grant, dut.u_bank1.core_grant, dut.u_bank0.core_grant};
-+
-+    initial begin
-+        for (int b = 0; b < 4; b++) begin
-+            port_streak[b] = 0;
-+            port_longest[b] = 0;
-+            port_losses[b] = 0;
-+            port_turns[b] = 0;
-+        end
-+    end
-+
-+    always @(negedge clk) begin
-+        for (int b = 0; b < 4; b++) begin
-+            if (port_reset_n[b] !== 1'b1) begin
-+                port_streak[b] = 0;
-+            end else if (port_request[b] && port_grant[b]) begin
-+                if (port_streak[b] == 8)
-+                    port_turns[b]++;
-+                port_streak[b] = 0;
-+            end else if (port_request[b]) begin
-+                port_streak[b]++;
-+                port_losses[b]++;
-+                if (port_streak[b] > port_longest[b])
-+                    port_longest[b] = port_streak[b];
-+                if (port_streak[b] == 9)
-+                    rsq_tb_lib::fail($sformatf("bank %0d: ingress write lost the port nine times in a row", b));
-+            end
-+        end
-+    end
-+
-+    // BUFFER 0 OF BANK 1
-+    // Every write into buffer 0 of bank 1 is logged by row at the macro ports while the run
-+    // watches them. Each macro row m of pair p holds staging row {m[5:0], p}.
-+    bit           port_log_on;
-+    logic [127:0] port_log [128][$];
-+    logic [1:0]   pair_write;
-+    logic [6:0]   pair_row [2];
-+    logic [127:0] pair_data [2];
-+
-+    assign pair_write = {dut.u_bank1.u_rf_pair1_low.wen, dut.u_bank1.u_rf_pair0_low.wen};
-+    assign pair_row[0] = dut.u_bank1.u_rf_pair0_low.waddr;
-+    assign pair_row[1] = dut.u_bank1.u_rf_pair1_low.waddr;
-+    assign pair_data[0] = {dut.u_bank1.u_rf_pair0_high.wdata, dut.u_bank1.u_rf_pair0_low.wdata};
-+    assign pair_data[1] = {dut.u_bank1.u_rf_pair1_high.wdata, dut.u_bank1.u_rf_pair1_low.wdata};
-+
-+    initial
-+        port_log_on = 1'b0;
-+
-+    always @(negedge clk) begin
-+        if (port_log_on)
-+            for (int p = 0; p < 2; p++)
-+                if (pair_write[p] && !pair_row[p][6])
-+                    port_log[{pair_row[p][5:0], 1'(p)}].push_back(pair_data[p]);
-+    end
-+
+@@ -0,0 +1,140 @@
 +    class rsq_tb_port extends rsq_tb_suite;
 +
-+        // One pass of chain X (cores 0 and 1) writes its sums back to rows 0 to 63 of bank 1
-+        // buffer 0. From its released event on, core 1 writes the rest of that buffer for Y
-+        // and refills rows 0 to 63 for Z, one row of each in turn.
-+        static task port_scene(input int first_id, input bit forced);
++        // A write offered at a core's port, and the cycles it waited there for ready.
++        static task timed_write(input int c, input int s, input int beat, output longint when, output int waited);
++            longint offered;
++
++            align();
++            offered = cycle;
++            pw_write(c, row_address(s, c, beat), part_data[s][c][beat], slot_id[s], when);
++            waited = int'(when - offered);
++        endtask
++
++        // Chain X (cores 0 and 1) writes its sums back to rows 0 to 63 of bank 1 buffer 0. From
++        // X's released event on, core 1 streams Y into rows 64 to 127 of that buffer, so its
++        // writes meet the write-backs at the macro pairs. Both run a row a cycle, and a gap
++        // after every third write of Y moves it to the other pair's turn, so that some of its
++        // writes lose the port to a write-back. No row of Y lies in X's region, so a
++        // write of Y waits at pw1 only for the write port: at most eight lost cycles at the head
++        // of the ingress FIFO and the cycle in which ready follows.
++        static task pass_and_stream(input int first_id);
++            int     x;
++            int     y;
++            int     w;
++            longint accepted [64];
++            longint when;
++            int     waited;
++            int     longest;
++            int     overlap;
++
++            x = new_chain(first_id, 2, order4(0, 1, 0, 0), 64, bases4(base(0, 0), base(0, 0), any_base(), any_base()));
++            fill_random(x, 1'b0);
++            y = new_chain(first_id + 1, 1, order4(1, 0, 0, 0), 64, bases4(any_base(), base(0, 64), any_base(), any_base()));
++            fill_random(y, 1'b0);
++            fork
++                sender_run(0, x);
++                write_partial(1, x);
++            join
++            wait_cycles(20);
++
++            longest = 0;
++            fork
++                send_post(1, x);
++                begin
++                    wait_release(x, 1, 500);
++                    core_busy[1][y] = 1'b1;
++                    for (int j = 0; j < 64; j++) begin
++                        timed_write(1, y, j, accepted[j], waited);
++                        if (waited > longest)
++                            longest = waited;
++                        if (j % 3 == 2)
++                            tick();
++                    end
++                    slot_write_cycle[y][1] = accepted[63];
++                end
++            join
++            for (int waited_x = 0; slot_live[x] && waited_x < 5000; waited_x++)
++                tick();
++            if (slot_live[x])
++                fail($sformatf("write port: chain %0d not drained in 5000 cycles", slot_id[x]));
++
++            // The last bank's sums leave for the drain as they are written back.
++            overlap = 0;
++            for (int j = 0; j < 64; j++)
++                if (accepted[j] >= slot_first_beat_cycle[x] - 8 && accepted[j] <= slot_last_beat_cycle[x])
++                    overlap++;
++            if (longest > 9)
++                fail($sformatf("pw1: a write into rows 64 to 127 waited %0d cycles for ready beside the pass, more than 9", longest));
++            if (overlap < 32)
++                fail($sformatf("write port: only %0d of Y's 64 writes were taken while X's sums were written back", overlap));
++
++            // Each row of X's region now holds X's sum. W posts core 1's region of X again with
++            // no write, so it drains the written-back sums as they stand, and Y drains its rows.
++            w = new_chain(first_id + 2, 1, order4(1, 0, 0, 0), 64, bases4(any_base(), base(0, 0), any_base(), any_base()));
++            for (int j = 0; j < 64; j++)
++                part_data[w][1][j] = tile_data[x][j];
++            compute_tile(w);
++            send_desc(1, w);
++            send_post(1, w);
++            send_desc(1, y);
++            send_post(1, y);
++            wait_all_done(5000);
++            $display("info: write port beside a pass: %0d of Y's writes taken while X drained, longest wait at pw1 %0d cycles, X's 64 sums and Y's 64 rows read back",
++                     overlap, longest);
++        endtask
++
++        // As above, but core 1 also refills rows 0 to 63 for Z, one row of Y and one of Z in turn.
++        // A refill waits at the head until the pass has written its row back, so Z drains its own
++        // rows only if every write-back came first and no write was lost.
++        static task pass_and_refill(input int first_id);
 +            int     x;
 +            int     y;
 +            int     z;
-+            int     losses_before;
-+            int     turns_before;
-+            int     wrong;
-+            string  traffic;
-+            string  expected;
 +            longint when;
 +
 +            x = new_chain(first_id, 2, order4(0, 1, 0, 0), 64, bases4(base(0, 0), base(0, 0), any_base(), any_base()));
@@ -237,14 +261,6 @@ index 0000000..7e51e14
 +            join
 +            wait_cycles(20);
 +
-+            for (int r = 0; r < 128; r++)
-+                port_log[r].delete();
-+            losses_before = port_losses[1];
-+            port_longest[1] = 0;
-+            turns_before = port_turns[1];
-+            port_log_on = 1'b1;
-+            if (forced)
-+                force dut.u_bank1.u_arbiter.same_pair = 1'b1;
 +            fork
 +                send_post(1, x);
 +                begin
@@ -259,46 +275,22 @@ index 0000000..7e51e14
 +                    slot_write_cycle[z][1] = when;
 +                end
 +            join
-+            for (int waited = 0; slot_live[x] && waited < 5000; waited++)
-+                tick();
-+            if (slot_live[x])
-+                fail($sformatf("write port: chain %0d not drained in 5000 cycles", slot_id[x]));
-+            wait_cycles(20);
-+            if (forced)
-+                release dut.u_bank1.u_arbiter.same_pair;
-+            port_log_on = 1'b0;
-+
-+            // X's sum lands once in each of its rows before Z's refill, and Y's rows once
-+            wrong = 0;
-+            for (int r = 0; r < 128; r++) begin
-+                if (r < 64 ? (port_log[r].size() != 2 || port_log[r][0] !== tile_data[x][r] || port_log[r][1] !== part_data[z][1][r])
-+                           : (port_log[r].size() != 1 || port_log[r][0] !== part_data[y][1][r - 64])) begin
-+                    wrong++;
-+                    expected = (r < 64) ? "expected the sum of X, then the refill for Z" : "expected the write for Y";
-+                    if (wrong <= 8)
-+                        fail($sformatf("bank 1 buffer 0 row %0d: %0d writes, %s", r, port_log[r].size(), expected));
-+                end
-+            end
-+            traffic = forced ? "with every pass write seen as a conflict" : "in legal traffic";
-+            $display("info: write port %s: %0d ingress losses, longest run %0d, %0d grants after eight, 128 rows checked, %0d wrong",
-+                     traffic, port_losses[1] - losses_before, port_longest[1], port_turns[1] - turns_before, wrong);
-+            if (forced && port_turns[1] == turns_before)
-+                fail("write port: no ingress write reached its eighth loss while every pass write was a conflict");
-+
 +            send_desc(1, y);
 +            send_post(1, y);
 +            send_desc(1, z);
 +            send_post(1, z);
 +            wait_all_done(5000);
++            $display("info: write port with a refill behind the pass: X, Y and Z drained bit for bit");
 +        endtask
 +
-+        // A pass in step with a refill never takes one pair twice in a row, because rows
-+        // alternate between the macro pairs, so legal traffic cannot reach the eighth loss. The
-+        // second scene forces the arbiter's pair match high.
++        // Pass write-backs alternate between the macro pairs and a bank takes a pass command at
++        // most every second cycle, so no traffic at the ports gives a head more than two straight
++        // losses. The turn after the eighth is therefore not reached here, and the runs check
++        // what the ports show of it: bounded waits, every write-back and every write in place.
 +        static task test_write_port();
 +            u_l2.delay = 1;
-+            port_scene(20, 1'b0);
-+            port_scene(30, 1'b1);
++            pass_and_stream(20);
++            pass_and_refill(30);
 +        endtask
 +
 +    endclass

@@ -1,3 +1,15 @@
+diff --git a/designs/rsq_bank.json b/designs/rsq_bank.json
+index ea04d36..f5c2665 100644
+--- a/designs/rsq_bank.json
++++ b/designs/rsq_bank.json
+@@ -58,6 +58,7 @@
+     "seconds": 40,
+     "plusargs": [
+       "+test=workload",
++      "+test=special",
+       "+test=data",
+       "+test=wake",
+       "+test=late_credit",
 diff --git a/designs/rsq_top.json b/designs/rsq_top.json
 index f2e3efa..a0f009b 100644
 --- a/designs/rsq_top.json
@@ -11,7 +23,7 @@ index f2e3efa..a0f009b 100644
        "+test=wake",
        "+test=late_credit",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 69782b3..bd6beab 100644
+index 58cd6be..e17e56e 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -435,9 +435,9 @@ cycles).
@@ -79,10 +91,24 @@ index 07929b3..b28c461 100644
  
  endmodule
 diff --git a/tb/rsq_tb.sv b/tb/rsq_tb.sv
-index fe66664..6569e1c 100644
+index 5f5548c..90a4d37 100644
 --- a/tb/rsq_tb.sv
 +++ b/tb/rsq_tb.sv
-@@ -240,6 +240,7 @@ module rsq_tb;
+@@ -207,6 +207,7 @@ module rsq_tb;
+     longint       slot_last_beat_cycle [SLOTS];
+     real          slot_last_beat_time [SLOTS];
+     bit           core_busy [4][SLOTS];         // region written and not yet released
++    logic [3:0]   slot_special [SLOTS];         // banks whose adders give +inf, -inf or NaN
+     int           id_uses [64];
+     int           id_completed [64];
+     longint       seq_counter;
+@@ -235,11 +236,13 @@ module rsq_tb;
+     int     expect_any_chain [$];
+     int     any_error_core;                     // core that took the latest such error
+     bit     storm;                              // cores send reserved opcodes between their commands
++    logic [3:0] special_set;                    // banks whose special flag a completed chain has set
+     logic [127:0] case_words [CASE_WORDS];
+ 
      // LIBRARY AND TESTS
      `include "rsq_tb_lib.svh"
      `include "rsq_tb_tests.svh"
@@ -90,7 +116,15 @@ index fe66664..6569e1c 100644
  
      // MONITORS
      logic [7:0] evt [4];
-@@ -472,6 +473,7 @@ module rsq_tb;
+@@ -426,6 +429,7 @@ module rsq_tb;
+         completes_at_reset = 0;
+         beats_at_reset = 0;
+         storm = 1'b0;
++        special_set = '0;
+         seq_counter = 0;
+         next_alloc = 0;
+         for (int s = 0; s < SLOTS; s++) begin
+@@ -477,6 +481,7 @@ module rsq_tb;
  
          case (test_name)
              "workload":    rsq_tb_suite::test_workload();
@@ -98,75 +132,90 @@ index fe66664..6569e1c 100644
              "data":        rsq_tb_suite::test_data();
              "wake":        rsq_tb_suite::test_wake();
              "late_credit": rsq_tb_suite::test_late_credit();
+diff --git a/tb/rsq_tb_lib.svh b/tb/rsq_tb_lib.svh
+index 23feb34..86c55d5 100644
+--- a/tb/rsq_tb_lib.svh
++++ b/tb/rsq_tb_lib.svh
+@@ -113,6 +113,7 @@ class rsq_tb_lib;
+         slot_first_beat_cycle[s] = -1;
+         slot_last_beat_cycle[s] = -1;
+         loose_beat[s] = -1;
++        slot_special[s] = '0;
+         for (int c = 0; c < 4; c++) begin
+             slot_post_cycle[s][c] = -1;
+             slot_write_cycle[s][c] = -1;
+@@ -132,20 +133,26 @@ class rsq_tb_lib;
+     endfunction
+ 
+     // EXPECTED TILES
++    // A bank's adders give a special result when a running sum through its position has an
++    // all-ones exponent. The first contributor's partial passes without an addition.
+     static function logic [127:0] reduce_beat(input int s, input int beat);
+         logic [127:0] result;
+         logic [31:0]  sum;
+ 
+         for (int k = 0; k < 4; k++) begin
+             sum = part_data[s][slot_order[s][0]][beat][32*k +: 32];
+-            for (int p = 1; p < slot_count[s]; p++)
++            for (int p = 1; p < slot_count[s]; p++) begin
+                 sum = fp32_add(sum, part_data[s][slot_order[s][p]][beat][32*k +: 32]);
++                if (sum[30:23] == 8'hFF)
++                    slot_special[s][slot_order[s][p]] = 1'b1;
++            end
+             result[32*k +: 32] = sum;
+         end
+         return result;
+     endfunction
+ 
+     static function void compute_tile(input int s);
++        slot_special[s] = '0;
+         for (int j = 0; j < slot_len[s]; j++)
+             tile_data[s][j] = reduce_beat(s, j);
+     endfunction
+@@ -554,6 +561,7 @@ class rsq_tb_lib;
+         slot_complete_cycle[s] = cycle;
+         slot_drained_at_complete[s] = slot_drained[s];
+         id_completed[id] = slot_use[s] + 1;
++        special_set |= slot_special[s];
+         total_completes++;
+         check_retire(s);
+     endfunction
+@@ -654,6 +662,17 @@ class rsq_tb_lib;
+                            wake_cmd_offer, wake_cmd_take));
+     endfunction
+ 
++    // SPECIAL FLAGS
++    // While chains are outstanding a bank's flag may already be set by any of them.
++    static function bit special_may(input int b);
++        bit may;
++
++        may = special_set[b];
++        for (int s = 0; s < SLOTS; s++)
++            may |= slot_live[s] && slot_special[s][b];
++        return may;
++    endfunction
++
+     // WAITS
+     static function void report_live();
+         for (int s = 0; s < SLOTS; s++)
+@@ -868,6 +887,7 @@ class rsq_tb_lib;
+         for (int id = 0; id < 64; id++)
+             id_completed[id] = id_uses[id];
+         drain_slot = -1;
++        special_set = '0;
+         completes_at_reset = total_completes;
+         beats_at_reset = total_beats;
+         expect_error_core.delete();
 diff --git a/tb/rsq_tb_special.svh b/tb/rsq_tb_special.svh
 new file mode 100644
-index 0000000..dc5f8af
+index 0000000..772d55f
 --- /dev/null
 +++ b/tb/rsq_tb_special.svh
-@@ -0,0 +1,218 @@
-+    // SPECIAL RESULT FLAGS
-+    // Bit 4 of each bank's status is predicted from the bank's ports. A beat that leaves on
-+    // sp_out with an all-ones exponent in a lane comes from the adder unless its pass is first
-+    // in its chain, which forwards the partial unchanged. Passes leave in the order they were
-+    // taken, one beat a row, and the bank's reset clears the prediction.
-+    logic [3:0]   bank_reset_n;
-+    logic [3:0]   bank_pass_taken;
-+    logic [3:0]   bank_pass_first;
-+    logic [6:0]   bank_pass_len [4];
-+    logic [3:0]   bank_beat_valid;
-+    logic [127:0] bank_beat [4];
-+    logic [3:0]   bank_special;
-+    bit           pass_first [4][$];
-+    int           pass_beats [4][$];
-+
-+    assign bank_reset_n = {dut.u_bank3.rst_n, dut.u_bank2.rst_n, dut.u_bank1.rst_n, dut.u_bank0.rst_n};
-+    assign bank_pass_taken = {dut.u_bank3.ctl_valid & dut.u_bank3.ctl_ready, dut.u_bank2.ctl_valid & dut.u_bank2.ctl_ready,
-+                              dut.u_bank1.ctl_valid & dut.u_bank1.ctl_ready, dut.u_bank0.ctl_valid & dut.u_bank0.ctl_ready};
-+    assign bank_pass_first = {dut.u_bank3.ctl_first, dut.u_bank2.ctl_first, dut.u_bank1.ctl_first, dut.u_bank0.ctl_first};
-+    assign bank_pass_len[0] = dut.u_bank0.ctl_len;
-+    assign bank_pass_len[1] = dut.u_bank1.ctl_len;
-+    assign bank_pass_len[2] = dut.u_bank2.ctl_len;
-+    assign bank_pass_len[3] = dut.u_bank3.ctl_len;
-+    assign bank_beat_valid = {dut.u_bank3.sp_out_valid, dut.u_bank2.sp_out_valid, dut.u_bank1.sp_out_valid, dut.u_bank0.sp_out_valid};
-+    assign bank_beat[0] = dut.u_bank0.sp_out_data;
-+    assign bank_beat[1] = dut.u_bank1.sp_out_data;
-+    assign bank_beat[2] = dut.u_bank2.sp_out_data;
-+    assign bank_beat[3] = dut.u_bank3.sp_out_data;
-+
-+    always @(posedge clk) begin
-+        for (int b = 0; b < 4; b++) begin
-+            if (!bank_reset_n[b]) begin
-+                bank_special[b] <= 1'b0;
-+                pass_first[b].delete();
-+                pass_beats[b].delete();
-+            end else begin
-+                if (bank_beat_valid[b]) begin
-+                    if (pass_beats[b].size() == 0) begin
-+                        rsq_tb_lib::fail($sformatf("bank %0d sent a beat outside any pass", b));
-+                    end else begin
-+                        if (!pass_first[b][0])
-+                            for (int k = 0; k < 4; k++)
-+                                if (bank_beat[b][32*k+23 +: 8] == 8'hFF)
-+                                    bank_special[b] <= 1'b1;
-+                        pass_beats[b][0]--;
-+                        if (pass_beats[b][0] == 0) begin
-+                            void'(pass_first[b].pop_front());
-+                            void'(pass_beats[b].pop_front());
-+                        end
-+                    end
-+                end
-+                if (bank_pass_taken[b]) begin
-+                    pass_first[b].push_back(bank_pass_first[b]);
-+                    pass_beats[b].push_back(int'(bank_pass_len[b]) + 1);
-+                end
-+            end
-+        end
-+    end
-+
+@@ -0,0 +1,159 @@
 +    class rsq_tb_special extends rsq_tb_suite;
 +
 +        // Bit 4 of every bank's status, read once the synchronizers have settled, against the
-+        // value the test expects and the bench's prediction.
++        // value the test expects and the one the bench's own additions give.
 +        static task expect_special(input logic [3:0] expected, input string when);
 +            logic [31:0] data;
 +
@@ -175,9 +224,9 @@ index 0000000..dc5f8af
 +                apb_value(REG_BANK_STATUS + 12'(4 * b), data);
 +                if (data[5:4] !== {1'b0, expected[b]})
 +                    fail($sformatf("BANK%0d_STATUS bits 5:4 read %b %s, expected %b", b, data[5:4], when, {1'b0, expected[b]}));
-+                if (bank_special[b] !== expected[b])
-+                    fail($sformatf("bank %0d: the beats on sp_out predict bit 4 = %b %s, the test expects %b",
-+                                   b, bank_special[b], when, expected[b]));
++                if (special_set[b] !== expected[b])
++                    fail($sformatf("bank %0d: the bench's additions give bit 4 = %b %s, the test expects %b",
++                                   b, special_set[b], when, expected[b]));
 +            end
 +        endtask
 +
@@ -323,7 +372,7 @@ index 0000000..dc5f8af
 +    endclass
 +
 diff --git a/tb/rsq_tb_tests.svh b/tb/rsq_tb_tests.svh
-index e9afd35..44e4f30 100644
+index b9e4ca5..e5aeccf 100644
 --- a/tb/rsq_tb_tests.svh
 +++ b/tb/rsq_tb_tests.svh
 @@ -242,7 +242,7 @@ class rsq_tb_suite extends rsq_tb_lib;
@@ -331,57 +380,57 @@ index e9afd35..44e4f30 100644
      static task check_gates_closed();
          for (int b = 0; b < 4; b++)
 -            apb_expect(REG_BANK_STATUS + 12'(4 * b), 32'h01, 32'h3F, 1'b0);
-+            apb_expect(REG_BANK_STATUS + 12'(4 * b), {27'd0, bank_special[b], 4'h1}, 32'h3F, 1'b0);
++            apb_expect(REG_BANK_STATUS + 12'(4 * b), {27'd0, special_set[b], 4'h1}, 32'h3F, 1'b0);
          apb_expect(REG_CORE_STATUS, 32'h2, 32'h3, 1'b0);
      endtask
  
-@@ -1931,11 +1931,11 @@ class rsq_tb_suite extends rsq_tb_lib;
+@@ -1939,11 +1939,11 @@ class rsq_tb_suite extends rsq_tb_lib;
          apb_set(REG_CTRL, 32'h1);
          apb_expect(REG_CTRL, 32'h1, 32'h1, 1'b0);
          for (int b = 0; b < 4; b++)
 -            apb_poll(REG_BANK_STATUS + 12'(4 * b), 32'h09, 32'h3F, 20);
-+            apb_poll(REG_BANK_STATUS + 12'(4 * b), {27'd0, bank_special[b], 4'h9}, 32'h3F, 20);
++            apb_poll(REG_BANK_STATUS + 12'(4 * b), {27'd0, special_set[b], 4'h9}, 32'h3F, 20);
          apb_set(REG_CTRL, 32'h0);
          apb_expect(REG_CTRL, 32'h0, 32'h1, 1'b0);
          for (int b = 0; b < 4; b++)
 -            apb_poll(REG_BANK_STATUS + 12'(4 * b), 32'h01, 32'h3F, 40);
-+            apb_poll(REG_BANK_STATUS + 12'(4 * b), {27'd0, bank_special[b], 4'h1}, 32'h3F, 40);
++            apb_poll(REG_BANK_STATUS + 12'(4 * b), {27'd0, special_set[b], 4'h1}, 32'h3F, 40);
  
          // drain credits written, and status seen while chains run
          // The write is the last core-domain access before the traffic, so a request that the
-@@ -1965,7 +1965,7 @@ class rsq_tb_suite extends rsq_tb_lib;
+@@ -1973,7 +1973,7 @@ class rsq_tb_suite extends rsq_tb_lib;
                      seen_pending[b] |= data[1];
                      seen_active[b] |= data[2];
                      seen_clock[b] |= data[3];
 -                    if (data[5:4] != 2'b00)
-+                    if (data[5] || (data[4] && !bank_special[b]))
++                    if (data[5] || (data[4] && !special_may(b)))
                          fail($sformatf("BANK%0d_STATUS spare bits read %b", b, data[5:4]));
                  end
                  apb_value(REG_CORE_STATUS, data);
-@@ -1985,7 +1985,7 @@ class rsq_tb_suite extends rsq_tb_lib;
+@@ -1993,7 +1993,7 @@ class rsq_tb_suite extends rsq_tb_lib;
          apb_expect(REG_CHAINS_DONE, 32'(total_completes), 32'hFFFFFFFF, 1'b0);
          apb_expect(REG_BEATS_DRAINED, 32'(total_beats), 32'hFFFFFFFF, 1'b0);
          for (int b = 0; b < 4; b++)
 -            apb_poll(REG_BANK_STATUS + 12'(4 * b), 32'h01, 32'h3F, 40);
-+            apb_poll(REG_BANK_STATUS + 12'(4 * b), {27'd0, bank_special[b], 4'h1}, 32'h3F, 40);
++            apb_poll(REG_BANK_STATUS + 12'(4 * b), {27'd0, special_set[b], 4'h1}, 32'h3F, 40);
          apb_poll(REG_CORE_STATUS, 32'h2, 32'h3, 40);
  
          // the written credit value is also the value reloaded by a core reset
-@@ -2036,7 +2036,7 @@ class rsq_tb_suite extends rsq_tb_lib;
+@@ -2044,7 +2044,7 @@ class rsq_tb_suite extends rsq_tb_lib;
          apb_expect(REG_CHAINS_DONE, 32'(total_completes - completes_at_reset), 32'hFFFFFFFF, 1'b0);
          apb_expect(REG_BEATS_DRAINED, 32'(total_beats - beats_at_reset), 32'hFFFFFFFF, 1'b0);
          for (int b = 0; b < 4; b++)
 -            apb_poll(REG_BANK_STATUS + 12'(4 * b), 32'h01, 32'hFFFFFFFF, 40);
-+            apb_poll(REG_BANK_STATUS + 12'(4 * b), {27'd0, bank_special[b], 4'h1}, 32'hFFFFFFFF, 40);
++            apb_poll(REG_BANK_STATUS + 12'(4 * b), {27'd0, special_set[b], 4'h1}, 32'hFFFFFFFF, 40);
          apb_poll(REG_CORE_STATUS, 32'h2, 32'hFFFFFFFF, 40);
  
          // reserved bits read 0 and ignore writes
-@@ -2085,7 +2085,7 @@ class rsq_tb_suite extends rsq_tb_lib;
+@@ -2093,7 +2093,7 @@ class rsq_tb_suite extends rsq_tb_lib;
              apb_expect(REG_DRN_CREDIT, 32'd8, 32'h3F, 1'b0);
              apb_expect(REG_ERR_STATUS, 32'h0, 32'hFFFF, 1'b0);
              for (int b = 0; b < 4; b++)
 -                apb_expect(REG_BANK_STATUS + 12'(4 * b), 32'h01, 32'h3F, 1'b0);
-+                apb_expect(REG_BANK_STATUS + 12'(4 * b), {27'd0, bank_special[b], 4'h1}, 32'h3F, 1'b0);
++                apb_expect(REG_BANK_STATUS + 12'(4 * b), {27'd0, special_set[b], 4'h1}, 32'h3F, 1'b0);
              apb_expect(REG_CORE_STATUS, 32'h2, 32'h3, 1'b0);
              apb_expect(REG_CHAINS_DONE, 32'h0, 32'hFFFFFFFF, 1'b0);
              apb_expect(REG_BEATS_DRAINED, 32'h0, 32'hFFFFFFFF, 1'b0);

@@ -20,9 +20,14 @@ respin_source_key := $(call respin_key,sources,rtl/*.v tb/*.sv tb/*.svh designs/
 respin_eco_scripts = flow/common.tcl flow/corners.tcl eco/common.tcl scripts/eco_change.tcl scripts/eco_patch.py
 respin_timing_scripts = flow/common.tcl flow/corners.tcl flow/extract.tcl scripts/respin_timing.tcl constraints/rsq_bank_func.sdc
 
+# Synthesis reads only the RTL, so its key takes the base RTL and the patches' hunks under rtl/,
+# and a change to a patch's bench or documents leaves the changed databases as they are.
+respin_rtl_key = $(firstword $(shell (echo '$(1)'; cat $(sort $(wildcard rtl/*.v)) $(wildcard designs/rsq_bank.json flow/synth.tcl); \
+  for patch in $(wildcard $(2)); do awk '/^diff --git /{keep = index($$3, "a/rtl/") == 1} keep' $$patch; done) | sha1sum))
+
 define respin_tree_keys
 respin_tree_$(1)_key := $$(call respin_key,$(respin_source_key) $(1),$(respin_patches_$(1)))
-respin_synth_$(1)_key := $$(call respin_key,$$(respin_tree_$(1)_key),flow/synth.tcl)
+respin_synth_$(1)_key := $$(call respin_rtl_key,synth $(1),$(respin_patches_$(1)))
 endef
 $(foreach tree,a ab,$(eval $(call respin_tree_keys,$(tree))))
 
@@ -35,14 +40,15 @@ respin_scan_key := $(call respin_key,$(respin_finish_key),scripts/scan_shift.tcl
 
 respin_stamp = $(RESPIN_DIR)/stamps/$(1).$(respin_$(1)_key)
 
-# Runs a respin step like a flow stage: old stamps go first, the log and time stay beside it.
+# Runs a respin step like a flow stage: old stamps go first, the log and time stay beside it. The
+# bank's steps keep their files in RESPIN_DIR, and the other levels' steps in their own folders.
 define respin_step
-	@mkdir -p $(RESPIN_DIR)/stamps
-	@rm -f $(RESPIN_DIR)/stamps/$(1).*
-	@echo "rsq_bank respin: $(1) ($(respin_$(1)_key))"
-	@TIMEFORMAT="respin $(1): %R s"; { time { ( $(2) ) > $(RESPIN_DIR)/$(1).log 2>&1; }; } 2> $(RESPIN_DIR)/$(1).time \
-	  || { cat $(RESPIN_DIR)/$(1).time; tail -20 $(RESPIN_DIR)/$(1).log; exit 1; }
-	@cat $(RESPIN_DIR)/$(1).time
+	@mkdir -p $(or $(3),$(RESPIN_DIR))/stamps
+	@rm -f $(or $(3),$(RESPIN_DIR))/stamps/$(1).*
+	@echo "$(notdir $(or $(3),$(RESPIN_DIR))) respin: $(1) ($(respin_$(1)_key))"
+	@TIMEFORMAT="respin $(1): %R s"; { time { ( $(2) ) > $(or $(3),$(RESPIN_DIR))/$(1).log 2>&1; }; } 2> $(or $(3),$(RESPIN_DIR))/$(1).time \
+	  || { cat $(or $(3),$(RESPIN_DIR))/$(1).time; tail -20 $(or $(3),$(RESPIN_DIR))/$(1).log; exit 1; }
+	@cat $(or $(3),$(RESPIN_DIR))/$(1).time
 	@touch $@
 endef
 
@@ -55,14 +61,17 @@ $(call respin_stamp,base):
 	$(call respin_step,base,mkdir -p $(RESPIN_DIR)/base && cp $(foreach file,9_final.odb 9_final.v 9_final.spef,$(respin_base_dir)/$(file)) $(RESPIN_DIR)/base/)
 
 # PATCHED SOURCES AND THEIR SYNTHESIS
-# The signoff run reads the tree's design file, whose paths are made to point into the tree.
+# The sign-off runs of the bank and the top read the tree's design files, whose paths are made to
+# point into the tree, and the top's names its respin SDC.
 define respin_tree_rules
 $(call respin_stamp,tree_$(1)):
 	$$(call respin_step,tree_$(1),rm -rf $(RESPIN_DIR)/tree_$(1) && mkdir -p $(RESPIN_DIR)/tree_$(1) \
 	  && cp -r $(RESPIN_SOURCES) $(RESPIN_DIR)/tree_$(1)/ \
 	  && for patch in $(respin_patches_$(1)); do patch -d $(RESPIN_DIR)/tree_$(1) -p1 --no-backup-if-mismatch < $$$$patch || exit 1; done \
-	  && sed 's#"\(rtl\|tb\|tests\)\([/"]\)#"$(RESPIN_DIR)/tree_$(1)/\1\2#g' $(RESPIN_DIR)/tree_$(1)/designs/rsq_bank.json \
-	    > $(RESPIN_DIR)/tree_$(1)/designs/rsq_bank_respin.json)
+	  && for level in rsq_bank rsq_top; do \
+	    sed -e 's#"\(rtl\|tb\|tests\)\([/"]\)#"$(RESPIN_DIR)/tree_$(1)/\1\2#g' -e 's#constraints/rsq_top_func.sdc#constraints/rsq_top_respin_func.sdc#' \
+	      $(RESPIN_DIR)/tree_$(1)/designs/$$$$level.json > $(RESPIN_DIR)/tree_$(1)/designs/$$$${level}_respin.json || exit 1; \
+	  done)
 
 $(call respin_stamp,synth_$(1)): | $(call respin_stamp,tree_$(1))
 	$$(call respin_step,synth_$(1),cd $(RESPIN_DIR)/tree_$(1) && LEVEL=rsq_bank BUILD=$(abspath $(RESPIN_DIR))/synth_$(1) \
@@ -111,7 +120,56 @@ $(call respin_stamp,abstract): | $(call respin_stamp,finish)
 $(call respin_stamp,scan): | $(call respin_stamp,finish)
 	$(call respin_step,scan,$(respin_run) SCAN_ODB=$(RESPIN_DIR)/9_final.odb $(call openroad_run,scripts/scan_shift.tcl))
 
-.PHONY: respin respin_changes respin_signoff eco_sim_a eco_sim_b eco_sim_ab
+# SEQUENCER AND TOP
+# The sequencer has no change, so its respin is a copy of its finished base and its views. The
+# top keeps its base database and is finished again on the respin partitions, so that its GDS
+# holds the respin bank's layout. Its SDC leaves free the status bits that change B drives.
+RESPIN_SEQ_BASE ?=
+RESPIN_TOP_BASE ?=
+respin_seq_dir = $(BUILD)/respin/rsq_seq
+respin_top_dir = $(BUILD)/respin/rsq_top
+respin_seq_base_dir := $(or $(RESPIN_SEQ_BASE),$(or $(PARTITION_BUILD),$(abspath $(BUILD)))/rsq_seq)
+respin_top_base_dir := $(or $(RESPIN_TOP_BASE),$(abspath $(BUILD))/rsq_top)
+respin_seq_files = 1_synth.v 9_final.odb 9_final.gds 9_final.v rsq_seq.lef $(foreach view,slow typical fast,rsq_seq_$(view).lib)
+respin_top_files = 1_synth.v 9_final.odb
+
+respin_seq_base_key := $(call respin_key,seq,$(foreach file,$(respin_seq_files),$(respin_seq_base_dir)/$(file)))
+respin_top_base_key := $(call respin_key,top,$(foreach file,$(respin_top_files),$(respin_top_base_dir)/$(file)))
+respin_top_finish_key := $(call respin_key,$(respin_top_base_key) $(respin_seq_base_key) $(respin_abstract_key),\
+  flow/common.tcl flow/corners.tcl flow/finish.tcl flow/stream.py constraints/rsq_top_func.sdc constraints/rsq_top_respin_func.sdc)
+respin_seq_scan_key := $(call respin_key,$(respin_seq_base_key),scripts/scan_shift.tcl)
+respin_top_scan_key := $(call respin_key,$(respin_top_finish_key) $(respin_scan_key) $(respin_seq_scan_key),scripts/scan_shift.tcl)
+
+respin_seq_stamp = $(respin_seq_dir)/stamps/$(1).$(respin_$(1)_key)
+respin_top_stamp = $(respin_top_dir)/stamps/$(1).$(respin_$(1)_key)
+respin_level_run = BUILD=$(abspath $(BUILD))/respin PARTITION_BUILD=$(abspath $(BUILD))/respin THREADS=$(THREADS)
+
+$(call respin_seq_stamp,seq_base):
+	$(if $(RESPIN_SEQ_BASE),,@$(MAKE) --no-print-directory finish abstract LEVEL=rsq_seq)
+	$(call respin_step,seq_base,mkdir -p $(respin_seq_dir)/base \
+	  && cp $(foreach file,$(respin_seq_files),$(respin_seq_base_dir)/$(file)) $(respin_seq_dir)/ \
+	  && cp $(respin_seq_dir)/9_final.odb $(respin_seq_dir)/base/,$(respin_seq_dir))
+
+$(call respin_seq_stamp,seq_scan): | $(call respin_seq_stamp,seq_base)
+	$(call respin_step,seq_scan,LEVEL=rsq_seq $(respin_level_run) SCAN_ODB=$(respin_seq_dir)/9_final.odb \
+	  $(call openroad_run,scripts/scan_shift.tcl),$(respin_seq_dir))
+
+$(call respin_top_stamp,top_base):
+	$(if $(RESPIN_TOP_BASE),,@$(MAKE) --no-print-directory finish LEVEL=rsq_top)
+	$(call respin_step,top_base,mkdir -p $(respin_top_dir)/base \
+	  && cp $(foreach file,$(respin_top_files),$(respin_top_base_dir)/$(file)) $(respin_top_dir)/base/,$(respin_top_dir))
+
+# The finishing stage writes the database again unchanged, with the netlists, GDS and SPEF.
+$(call respin_top_stamp,top_finish): | $(call respin_top_stamp,top_base) $(call respin_seq_stamp,seq_base) $(call respin_stamp,abstract)
+	$(call respin_step,top_finish,cp $(respin_top_dir)/base/9_final.odb $(respin_top_dir)/8_eco.odb \
+	  && cp $(respin_top_dir)/base/1_synth.v $(respin_top_dir)/ \
+	  && LEVEL=rsq_top $(respin_level_run) FUNC_SDC=constraints/rsq_top_respin_func.sdc $(call openroad_run,flow/finish.tcl),$(respin_top_dir))
+
+$(call respin_top_stamp,top_scan): | $(call respin_top_stamp,top_finish) $(call respin_stamp,scan) $(call respin_seq_stamp,seq_scan)
+	$(call respin_step,top_scan,LEVEL=rsq_top $(respin_level_run) SCAN_ODB=$(respin_top_dir)/9_final.odb \
+	  $(call openroad_run,scripts/scan_shift.tcl),$(respin_top_dir))
+
+.PHONY: respin respin_changes respin_levels respin_signoff eco_sim_a eco_sim_b eco_sim_ab
 
 respin_changes: $(call respin_stamp,change_b)
 respin: $(foreach step,timing finish abstract scan,$(call respin_stamp,$(step)))
@@ -119,10 +177,29 @@ respin: $(foreach step,timing finish abstract scan,$(call respin_stamp,$(step)))
 	@grep -h '^timing:' $(RESPIN_DIR)/timing/*.rpt
 	@grep -h '^scan_shift:' $(RESPIN_DIR)/scan.log
 
-# The sign-off run of the respin; a change alone is judged with -D odb=change_a/eco.odb -D tree=a.
-RESPIN_SIGNOFF_OUT ?= $(BUILD)/signoff_respin
-respin_signoff: respin
-	$(SIGNOFF) run signoff/rsq_bank_respin.toml --out $(RESPIN_SIGNOFF_OUT) -j $(THREADS)
+respin_levels: respin $(call respin_seq_stamp,seq_scan) $(call respin_top_stamp,top_scan)
+	@grep -h '^scan_shift: \(PASS\|FAIL\)' $(respin_seq_dir)/seq_scan.log $(respin_top_dir)/top_scan.log
+
+# The sign-off runs of the respin, every level after the one it stands on. A change alone is
+# judged with -D odb=change_a/eco.odb -D tree=a on the bank's configuration.
+RESPIN_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
+respin_signoff: respin_levels
+	@status=0; failed=""; \
+	  for level in rsq_bank rsq_seq rsq_top; do \
+	    $(SIGNOFF) run signoff/$${level}_respin.toml --out $(RESPIN_SIGNOFF_OUT)/$${level}_respin -j $(THREADS) $(SIGNOFF_FLAGS) \
+	      $$([ $$level = rsq_top ] && echo -D reports=$(RESPIN_SIGNOFF_OUT)) || { status=1; failed="$$failed $${level}_respin"; }; \
+	  done; \
+	  if [ $$status -eq 0 ]; then echo "respin sign-off: PASS"; else echo "respin sign-off: FAIL:$$failed"; fi; \
+	  exit $$status
+
+# RESPIN VIEWS
+# make views REVISION=respin builds what the respin lacks first, and writes the top's SDC views
+# from its respin SDC.
+ifeq ($(REVISION),respin)
+VIEWS_SDC_rsq_top_func ?= constraints/rsq_top_respin_func.sdc
+VIEWS_SDC_rsq_top_shift ?= constraints/rsq_top_respin_shift.sdc
+VIEWS_NEEDS ?= respin_levels
+endif
 
 # SIMULATION
 # The patches go to a copy of the sources, and the copy runs the testbench. The respin that

@@ -41,6 +41,8 @@ ir_split:
 # netlists and IR reports. The two partitions are built side by side, and their sign-off runs go
 # beside the top's build. A failing step does not stop the rest, and the last line gives the
 # verdict. Each level's scan run reads the database that its sign-off configuration names as odb.
+# The respin follows the base: its build with its scan runs, the sign-off command at each level
+# and the Vt share of its final netlists.
 SIGNOFF_FLAGS ?= --record
 PARTITION_TARGETS = $(foreach partition,$(PARTITIONS),$(foreach stage,$(FINAL_STAGE) abstract picture,$(call stamp,$(partition),$(stage))))
 
@@ -78,5 +80,9 @@ signoff:
 	  $(PYTHON) scripts/ir_split.py --signoff-out $(SIGNOFF_OUT) || { status=1; failed="$$failed ir_split"; }; \
 	  SIGNOFF_OUT=$(SIGNOFF_OUT) BUILD=$(BUILD) $(STA) -no_splash -exit scripts/flat_sta.tcl || { status=1; failed="$$failed flat_sta"; }; \
 	  $(MAKE) --no-print-directory idle_power || { status=1; failed="$$failed idle_power"; }; \
+	  $(MAKE) --no-print-directory respin_signoff || { status=1; failed="$$failed respin_signoff"; }; \
+	  for level in $(PARTITIONS) rsq_top; do \
+	    tclsh scripts/vt_share.tcl $(SIGNOFF_OUT)/$${level}_respin/layout/final.v $$level || { status=1; failed="$$failed vt_share-$${level}_respin"; }; \
+	  done; \
 	  if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL:$$failed"; fi; \
 	  exit $$status

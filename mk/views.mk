@@ -12,12 +12,16 @@ $(foreach level,$(LEVELS),$(eval VIEWS_GDS_$(level) ?= $$(basename $$(VIEWS_ODB_
 
 # SPARE MAPS
 # The map places the spare groups of each level's base database. Each LABEL=DATABASE entry of
-# SPARE_CHANGES_LEVEL marks the spares that database has taken: changes A and B of the bank in
-# the base, and the revision's own database of each level in a respin.
+# SPARE_CHANGES_LEVEL marks the spares that database has taken and the entries before it have
+# not: changes A and B of the bank from the respin build, where B is made on A's result, and the
+# revision's own database of each other level in a respin.
 $(foreach level,$(LEVELS),$(eval SPARE_BASE_$(level) ?= $$(call level_build,$(level))/$(level)/9_final.odb))
-spare_changes = $(if $(filter base,$(REVISION)),$(if $(filter rsq_bank,$(1)),A=$(ECO_DIR)/eco_a.odb B=$(ECO_DIR)/eco_b.odb),$(REVISION)=$(VIEWS_ODB_$(1)))
+spare_changes = $(if $(filter rsq_bank,$(1)),A=$(RESPIN_DIR)/change_a/eco.odb B=$(RESPIN_DIR)/9_final.odb,$(if $(filter base,$(REVISION)),,$(REVISION)=$(VIEWS_ODB_$(1))))
 $(foreach level,$(LEVELS),$(eval SPARE_CHANGES_$(level) ?= $$(call spare_changes,$(level))))
 change_files = $(foreach change,$(1),$(word 2,$(subst =, ,$(change))))
+
+# A level's SDC of one mode can be named on its own with VIEWS_SDC_LEVEL_MODE.
+views_sdc = $(or $(VIEWS_SDC_$(1)_$(2)),$(VIEWS_CONSTRAINTS)/$(1)_$(2).sdc)
 
 view_names = $(1).gds $(1).lef $(1).v $(1)_physical.v inputs.sha1 \
   $(foreach view,slow typical fast,$(1)_$(view).lib $(1)_$(view).spef $(1)_func_$(view).sdc $(1)_shift_$(view).sdc)
@@ -30,7 +34,7 @@ views_scripts := flow/common.tcl flow/views_common.tcl flow/views_physical.tcl f
 ifneq ($(filter views spare_map,$(MAKECMDGOALS)),)
 
 define view_keys
-$(1)_views_key := $$(call content_key,$(1) $(2),$$(VIEWS_ODB_$(1)) $$(VIEWS_GDS_$(1)) $(views_scripts) $(VIEWS_CONSTRAINTS)/$(1)_*.sdc)
+$(1)_views_key := $$(call content_key,$(1) $(2),$$(VIEWS_ODB_$(1)) $$(VIEWS_GDS_$(1)) $(views_scripts) $(VIEWS_CONSTRAINTS)/$(1)_*.sdc $$(VIEWS_SDC_$(1)_func) $$(VIEWS_SDC_$(1)_shift))
 $(1)_spares_key := $$(call content_key,$(1) $$(SPARE_CHANGES_$(1)),$$(SPARE_BASE_$(1)) $$(call change_files,$$(SPARE_CHANGES_$(1))) scripts/spare_map.tcl eco/common.tcl)
 endef
 
@@ -51,7 +55,7 @@ endef
 # A missing database or GDS stops the level before anything is written. The top's timing views
 # read the partitions' views of the same revision.
 define view_rules
-$(call view_stamp,$(1),views): $(2)
+$(call view_stamp,$(1),views): $(2) | $(VIEWS_NEEDS)
 	@rm -f $(VIEWS_DIR)/stamps/$(1).views.* $(addprefix $(VIEWS_DIR)/$(1)/,$(call view_names,$(1)))
 	@for file in $(VIEWS_ODB_$(1)) $(VIEWS_GDS_$(1)); do \
 	  [ -f "$$$$file" ] || { echo "views: $(1): $$$$file is missing"; exit 1; }; \
@@ -60,12 +64,12 @@ $(call view_stamp,$(1),views): $(2)
 	@sha1sum $(abspath $(VIEWS_ODB_$(1)) $(VIEWS_GDS_$(1))) > $(VIEWS_DIR)/$(1)/inputs.sha1
 	@cp $(VIEWS_GDS_$(1)) $(VIEWS_DIR)/$(1)/$(1).gds
 	$(call view_session,$(1),physical,,flow/views_physical.tcl)
-	$(call view_session,$(1),sdc_func_slow,MODE=func CORNER=slow VIEW_SDC=$(VIEWS_CONSTRAINTS)/$(1)_func.sdc,flow/views_sdc.tcl)
-	$(call view_session,$(1),sdc_func_typical,MODE=func CORNER=typical VIEW_SDC=$(VIEWS_CONSTRAINTS)/$(1)_func.sdc,flow/views_sdc.tcl)
-	$(call view_session,$(1),sdc_func_fast,MODE=func CORNER=fast VIEW_SDC=$(VIEWS_CONSTRAINTS)/$(1)_func.sdc,flow/views_sdc.tcl)
-	$(call view_session,$(1),sdc_shift_slow,MODE=shift CORNER=slow VIEW_SDC=$(VIEWS_CONSTRAINTS)/$(1)_shift.sdc,flow/views_sdc.tcl)
-	$(call view_session,$(1),sdc_shift_typical,MODE=shift CORNER=typical VIEW_SDC=$(VIEWS_CONSTRAINTS)/$(1)_shift.sdc,flow/views_sdc.tcl)
-	$(call view_session,$(1),sdc_shift_fast,MODE=shift CORNER=fast VIEW_SDC=$(VIEWS_CONSTRAINTS)/$(1)_shift.sdc,flow/views_sdc.tcl)
+	$(call view_session,$(1),sdc_func_slow,MODE=func CORNER=slow VIEW_SDC=$(call views_sdc,$(1),func),flow/views_sdc.tcl)
+	$(call view_session,$(1),sdc_func_typical,MODE=func CORNER=typical VIEW_SDC=$(call views_sdc,$(1),func),flow/views_sdc.tcl)
+	$(call view_session,$(1),sdc_func_fast,MODE=func CORNER=fast VIEW_SDC=$(call views_sdc,$(1),func),flow/views_sdc.tcl)
+	$(call view_session,$(1),sdc_shift_slow,MODE=shift CORNER=slow VIEW_SDC=$(call views_sdc,$(1),shift),flow/views_sdc.tcl)
+	$(call view_session,$(1),sdc_shift_typical,MODE=shift CORNER=typical VIEW_SDC=$(call views_sdc,$(1),shift),flow/views_sdc.tcl)
+	$(call view_session,$(1),sdc_shift_fast,MODE=shift CORNER=fast VIEW_SDC=$(call views_sdc,$(1),shift),flow/views_sdc.tcl)
 	$(call view_session,$(1),timing_slow,CORNER=slow,flow/views_timing.tcl)
 	$(call view_session,$(1),timing_typical,CORNER=typical,flow/views_timing.tcl)
 	$(call view_session,$(1),timing_fast,CORNER=fast,flow/views_timing.tcl)

@@ -77,7 +77,7 @@ Notes on how they are made:
   ``build/respin/LEVEL/9_final.odb``. ``VIEWS_ODB_LEVEL`` names any other database, and
   its GDS is taken from beside it. A missing database or GDS stops the target.
 
-On the second-pass databases we checked the views against the flow's own files and the
+On the second-pass databases the views were compared with the flow's own files and the
 sign-off runs (``runs/2026-12-23-views.rst``). The partitions' LEF and all six partition
 Liberty models are byte for byte those of the abstract stage, the SPEF files differ from
 the finishing stage's only in the date line, and ``LEVEL.v`` is the finishing stage's
@@ -497,49 +497,60 @@ Metal-only respin
 The next stepping carries two changes, both in the bank and both made from the bank's
 spare cells. Every instance keeps its place and type, so only metal and via layers of the
 bank's layout change, and with it the top's GDS, which holds the bank's. The LEF, the pins
-and the ports stay as they are, and the top's netlist is unchanged. The Liberty models,
-netlists and parasitics of the bank and the top are written again with
-``make views REVISION=respin``.
+and the ports stay as they are, and the netlists of the sequencer and the top are
+unchanged. ``make respin_levels`` builds the respin of all three levels in
+``build/respin``, ``make respin_signoff`` judges it with ``signoff/LEVEL_respin.toml``,
+and ``make views REVISION=respin`` writes its views.
 
-.. list-table::
+.. list-table:: Respin build of ``runs/2026-12-23-respin.rst``
    :header-rows: 1
-   :widths: 10 54 18 18
+   :widths: 10 46 22 22
 
    * - change
      - what it changes
-     - cells (limit 30)
+     - spare cells (limit 30)
      - seen at the ports
    * - A
-     - At a staging write port a pass write always beats a core's partial write in the
-       base. In the respin the eighth straight loss holds the read-add-write pipeline in
-       the next cycle, so the pass does not write and the core's write takes the port,
-       and no sum is lost. It awaits the customer's review of the traces.
-     - 3 flops and 13 gates by synthesis, ECO to be redone
-     - nothing in legal traffic, where rows alternate between the macro pairs and a
-       core write never loses twice in a row (bench run ``write_port``)
+     - At a staging write port a pass write-back always beats a core's partial write in
+       the base. In the respin the eighth straight loss holds the read-add-write
+       pipeline in the next cycle, so the pass does not write, the partial write takes
+       the port and no sum is lost. It awaits the customer's review of the traces.
+     - 29 (3 flops, 26 gates)
+     - nothing in any traffic, because write-backs alternate between the macro pairs
+       (see below)
    * - B
-     - A sticky flag in each bank records that an adder produced infinity or NaN since
+     - A sticky flag in each bank records that an adder returned infinity or NaN since
        the last core reset, on the spare output ``eco_out[0]``.
-     - 5 spare cells
+     - 8 (1 flop, 7 gates)
      - bit 4 of ``BANK<i>_STATUS``, which reads 0 in the base
 
-The counts of change A are those of synthesis on the patched bank
-(``runs/2026-12-23-respin-patches.rst``), because ``scripts/eco_change_a.tcl`` still builds
-the first trial of A, which took 28 spare cells. Change B's 5 cells and both trials'
-unchanged placement of all 18,202 instances come from the change scripts on the
-second-pass placed bank (``runs/2026-12-23-views.rst``). The respin's patched sources apply
-B on top of A (``make eco_sim_ab``). Made the same way in the layout, B takes only spares
-that A left free. Made apart on the base, the bank's map shows any spare that both take.
+Change A is made on the routed base bank and change B on its result, so B takes only
+spares that A left free. Each change is mapped onto the six spare gate types and the
+spare flops by ``scripts/eco_patch.py``, and ``scripts/eco_change.tcl`` connects and
+routes it. The bank's respin sign-off run proves the final netlist equal to the
+synthesized patched RTL and finds no cell added, removed, moved or resized.
+
+The top keeps its base database. Only its GDS is streamed again with the respin bank,
+and its SDC (``constraints/rsq_top_respin_func.sdc`` and ``_shift.sdc``) reads the base
+SDC and then drops the case analysis on bits 4, 10, 16 and 22 of the status register,
+which change B now drives. Bits 5, 11, 17 and 23 stay at 0, because ``eco_out[1]`` is
+still tied low. That new path fails hold at FF (see Open items).
+
+A pass writes its sums back one row a cycle with the row parity alternating, and a bank
+takes a pass command at most every second cycle, so a partial write never loses the port
+twice in a row. Change A's turn after eight losses is therefore not reached from the
+ports, and the bench checks what the ports show instead: the written-back sums read back
+by a later chain, every partial write in place, and no wait at ``pw1`` over nine cycles
+beside a pass.
 
 The spare-cell map ``LEVEL_spares.csv`` is generated by ``scripts/spare_map.tcl`` from
 the level's base database and says so in its first line. It gives every spare group's
 place (the mean of its cells' centres, in um) and each of its cells with instance,
 master and place. The ``used_by`` column marks the cells that each change database has
-taken, that is those with an input other than clock and scan moved off the group's tie
-net. In the base the bank's map marks changes A and B from their trial databases, and in
-a respin every level's map marks what the revision's database has taken. On the
-second-pass databases the maps hold 46 groups of 560 cells in the bank, 56 groups of 672
-cells in the sequencer and 52 groups of 624 cells in the top.
+taken and no earlier one has, that is those with an input other than clock and scan moved
+off the group's tie net. The bank's map marks changes A and B from the respin build
+(``change_a/eco.odb``, then the finished respin), and in a respin the other levels' maps
+mark what the revision's database has taken, which is nothing.
 
 Open items
 ==========

@@ -193,12 +193,15 @@ respin_signoff: respin_levels
 	  exit $$status
 
 # RESPIN VIEWS
-# make views REVISION=respin builds what the respin lacks first, and writes the top's SDC views
-# from its respin SDC.
+# make views REVISION=respin builds what the respin lacks first, writes the top's SDC views from
+# its respin SDC, and maps the spares on the base copies that the respin started from.
 ifeq ($(REVISION),respin)
 VIEWS_SDC_rsq_top_func ?= constraints/rsq_top_respin_func.sdc
 VIEWS_SDC_rsq_top_shift ?= constraints/rsq_top_respin_shift.sdc
 VIEWS_NEEDS ?= respin_levels
+SPARE_BASE_rsq_bank ?= $(RESPIN_DIR)/base/9_final.odb
+SPARE_BASE_rsq_seq ?= $(respin_seq_dir)/base/9_final.odb
+SPARE_BASE_rsq_top ?= $(respin_top_dir)/base/9_final.odb
 endif
 
 # SIMULATION

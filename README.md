@@ -41,7 +41,9 @@ sequencer built by `make` at commit 5152a4d and the top at commit 0f07ebf, each 
 | idle power | at most 15% of full load | 2.5% on the second-pass final netlists; the closure netlists' run was not finished | `make idle_power` |
 | SLVT share | at most 35% per level | bank 2.8% and sequencer 6.6% of placed cells | `scripts/check_floorplan.tcl` on the placed databases |
 | spare cells | 2% of cell area, a group in every 25 um square | bank 3.16%, sequencer 3.17% of placed cell area | `scripts/check_floorplan.tcl` |
-| change A / change B | at most 30 spare cells each | A: 3 flops and 13 gates by synthesis, its ECO on the routed base not yet done; B: 5 spare cells on the placed base | `flow/synth.tcl` on the patched bank, `make eco_b` |
+| change A / change B (respin) | at most 30 spare cells each | A 29 (3 flops, 26 gates), B 8 (1 flop, 7 gates) on the routed base bank, no instance added, removed, moved or resized | `make respin`, runs/2026-12-23-respin.rst |
+| respin bank, sign-off | SIGNOFF PASS | PASS: setup +0.0088 ns, hold +0.0051 ns, equivalent to the patched RTL (144 outputs, 3,377 registers) | `signoff run signoff/rsq_bank_respin.toml --record`, runs/2026-12-23-respin.rst |
+| respin sequencer and top, sign-off | SIGNOFF PASS | not yet judged on the clean build | `signoff run signoff/LEVEL_respin.toml`, runs/2026-12-23-respin.rst |
 | scan | full scan, chains shift whole | bank 2 chains of 1,715 flops, sequencer 8 chains (5,173 flops) shift whole through the final databases; top 8 chains (21,227 flops) on the second pass; the closure run was not finished | `scripts/scan_shift.tcl` |
 | layers | partitions M1 to M6, top M1 to M7 | as set in the flow | `flow/common.tcl` |
 
@@ -100,9 +102,9 @@ Known open items:
     no register of it would change, so the extra edges change nothing, and
     `BANK3_STATUS[3]` shows the gate's enable rather than its clock. The bench probes
     nothing inside the design. The idle power check sees this mutant.
-- Change A's ECO on the routed base, its spare-cell count, equivalence and timing, the
-  respin's sign-off configurations and the respin views are not done. `eco/change_a.patch`
-  registers the eighth loss, and its bench run `write_port` passes in `make eco_sim_a`.
+- The respin (runs/2026-12-23-respin.rst): the bank passes sign-off.
+  Change A's turn after eight losses cannot be reached from the ports, so the bench
+  checks its effects at the ports only, and its loss counter's reset survives as a mutant.
 - The four-state run on netlists starts unreset data registers from four start states
   (zeros, ones, two seeds) rather than X, since gate-level X pessimism at reconvergent
   decode otherwise reports unknowns that cannot occur. The RTL run is fully four-state.
@@ -124,10 +126,11 @@ through placement, `signoff run --early` on every level and the floorplan check.
 | `make place LEVEL=rsq_bank` | one level up to a stage: `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish`, `abstract` |
 | `make signoff` | every level to GDS, then `signoff run` at each level and the project's own checks; not in CI |
 | `make respin` | the metal-only respin of the bank: change A and then change B on the routed base bank, their timing, GDS, SPEF, views and scan shift, in `build/respin/rsq_bank/`; `RESPIN_BASE=DIR` takes the base from another folder |
-| `make respin_signoff` | `make respin`, then `signoff run signoff/rsq_bank_respin.toml` |
+| `make respin_levels` | `make respin`, then the sequencer's respin (a copy of its base) and the top's (its base database finished again on the respin partitions), with scan shift at each level; `RESPIN_SEQ_BASE` and `RESPIN_TOP_BASE` name other bases |
+| `make respin_signoff` | `make respin_levels`, then `signoff run signoff/LEVEL_respin.toml` at each level; also the last step of `make signoff` |
 | `make eco_sim_a`, `make eco_sim_b`, `make eco_sim_ab` | all testbench runs on a copy of the sources with change A, change B or both applied |
 | `make views` | hand-off views of every level (GDS, LEF, Liberty, netlists, SPEF and SDC for each corner) and the spare-cell maps, in `build/views`; `REVISION=respin` takes `build/respin/LEVEL/9_final.odb`; not in CI |
-| `make spare_map` | the spare-cell maps alone, marking the cells that changes A and B take |
+| `make spare_map` | the spare-cell maps alone, marking the cells that changes A and B take in the respin build |
 
 `LEVEL` is `rsq_bank`, `rsq_seq` or `rsq_top`; the top is built on the partitions'
 routed abstracts, which make builds first. `THREADS` (default 4) pins the thread

@@ -32,7 +32,10 @@ endef
 $(foreach tree,a ab,$(eval $(call respin_tree_keys,$(tree))))
 
 respin_change_a_key := $(call respin_key,$(respin_base_key) $(respin_synth_a_key),$(respin_eco_scripts))
-respin_change_b_key := $(call respin_key,$(respin_change_a_key) $(respin_synth_ab_key),$(respin_eco_scripts))
+# Change B's flag reaches the top's status register, which had no hold repair on it in the base,
+# so six spare inverters delay it at the bank's port (runs/2026-12-23-respin.rst).
+respin_delay_b = eco_out[0] 6
+respin_change_b_key := $(call respin_key,$(respin_change_a_key) $(respin_synth_ab_key) delay=$(respin_delay_b),$(respin_eco_scripts))
 respin_timing_key := $(call respin_key,$(respin_change_b_key),$(respin_timing_scripts))
 respin_finish_key := $(call respin_key,$(respin_change_b_key),flow/common.tcl flow/corners.tcl flow/finish.tcl flow/stream.py)
 respin_abstract_key := $(call respin_key,$(respin_finish_key),flow/common.tcl flow/abstract.tcl)
@@ -86,7 +89,7 @@ $(call respin_stamp,change_a): | $(call respin_stamp,base) $(call respin_stamp,s
 
 $(call respin_stamp,change_b): | $(call respin_stamp,change_a) $(call respin_stamp,synth_ab)
 	$(call respin_step,change_b,$(respin_run) CHANGE=b ECO_START=$(RESPIN_DIR)/change_a/eco.odb \
-	  ECO_TARGET=$(RESPIN_DIR)/synth_ab/rsq_bank/1_synth.v ECO_RENAMED=$(RESPIN_DIR)/change_a/renamed.txt \
+	  ECO_TARGET=$(RESPIN_DIR)/synth_ab/rsq_bank/1_synth.v ECO_RENAMED=$(RESPIN_DIR)/change_a/renamed.txt ECO_PORT_DELAY='$(respin_delay_b)' \
 	  ECO_DIR=$(RESPIN_DIR)/change_b $(call openroad_run,scripts/eco_change.tcl))
 
 # TIMING

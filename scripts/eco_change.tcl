@@ -232,6 +232,52 @@ dict for {source pins} $target_pins {
   }
 }
 
+# HOLD DELAY
+# ECO_PORT_DELAY names an output and an even count of spare inverters put in series ahead of its
+# port buffer. The top held change B's status bits constant in the base, so it has no hold
+# buffers on them, and its netlist stays as it is in the respin. The delay is made here instead.
+if {[info exists ::env(ECO_PORT_DELAY)] && $::env(ECO_PORT_DELAY) ne ""} {
+  lassign $::env(ECO_PORT_DELAY) port count
+  if {$count < 2 || $count % 2 != 0} {
+    error "ECO_PORT_DELAY gives $count inverters for $port, which is not an even count"
+  }
+  set buffer NULL
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "NULL"} {
+    error "output $port is not driven by a port buffer"
+  }
+  set taken [dict values $assigned]
+  set candidates {}
+  foreach inst [dict get $free INVx1_ASAP7_75t_L] {
+    if {$inst ni $taken} {
+      lappend candidates [list $inst [distance [inst_centre $inst] [inst_centre $buffer]]]
+    }
+  }
+  if {[llength $candidates] < $count} {
+    error "only [llength $candidates] free INVx1 spares for the delay on $port"
+  }
+  set chain [lreverse [lmap pair [lrange [lsort -real -index 1 $candidates] 0 $count-1] {lindex $pair 0}]]
+
+  set net [[$buffer findITerm A] getNet]
+  set index 0
+  foreach inst $chain {
+    wire $inst A $net
+    set net [odb::dbNet_create $block eco_${change}_delay[incr index]]
+    wire $inst Y $net
+    puts [format "eco: delay  INVx1_ASAP7_75t_L    %-24s at (%.1f, %.1f)" [$inst getName] {*}[inst_centre $inst]]
+  }
+  wire $buffer A $net
+  incr used $count
+  puts "eco: $port delayed through $count spare inverters, $used of $spare_limit spare cells in all"
+  if {$used > $spare_limit} {
+    error "change $change needs $used spare cells with its delay, more than $spare_limit"
+  }
+}
+
 set file [open $out_dir/renamed.txt w]
 dict for {register instance} $renamed {
   puts $file "$register $instance"

@@ -9,10 +9,12 @@ of the bank partition (``u_bank0`` to ``u_bank3``) and the sequencer partition
 and crossbar, the drain, the APB registers, the always-on control and the root clock
 gates. The chip sees only the top's ports, its supply straps on M7 and its views.
 
-The block is not signed off yet. The open items at the end list what is missing, and every
-figure below names the run or file it comes from. Unless a row says otherwise, the figures
-come from the second pass of all three levels (``runs/2026-12-23-second-pass.rst``), whose
-final databases also gave the views that were checked for these notes.
+The block is not signed off yet. One ``make signoff`` on a clean checkout
+(``runs/2026-12-23-closure-clean.rst``) gives SIGNOFF PASS at both partitions and SIGNOFF
+OPEN at the top, on port skew alone. The open items at the end list what is missing, and
+every figure below names the run or file it comes from. The comparison of the views with
+the sign-off runs was made on the second pass (``runs/2026-12-23-second-pass.rst``) and
+has not been repeated on the clean build.
 
 Hand-off views
 ==============
@@ -85,7 +87,7 @@ netlist. Each level read in OpenSTA from its views alone (netlist, SPEF, written
 for the top, the partition models) gives the functional-mode setup WNS at SS and hold WNS
 at FF of its sign-off run to the picosecond:
 
-.. list-table:: Functional mode from the views, against the sign-off runs (``runs/signoff.csv``)
+.. list-table:: Functional mode from the second-pass views, against the sign-off runs (``runs/signoff.csv``)
    :header-rows: 1
    :widths: 22 20 20 19 19
 
@@ -301,14 +303,9 @@ ports have 4.0 ns of external delay (5,965 ps left in the block). In the functio
 is not read. Each reset input has a bound of one core cycle to its synchronizer and no hold
 check.
 
-The top's sign-off run misses two of these budgets (``runs/reports/rsq_top_signoff.txt``).
-Until the misses are closed, the chip must deliver the following:
-
-- ``pw0_valid``, ``pw2_valid`` and ``cmd2_valid`` at least 0.097 ns earlier than the
-  0.470 ns budget, since these wake terms miss setup at their root gates by up to
-  0.097 ns at SS.
-- At least 8 ps of minimum external delay on ``pw<i>_data``, since 307 of those inputs
-  miss hold by up to 7.9 ps at FF with a minimum delay of 0.
+The top's sign-off run on the clean build meets every budget in the table, with setup
++0.0307 ns at SS and hold +0.0009 ns at FF (``runs/reports/rsq_top_signoff.txt``). The
+wake terms and the ``pw<i>_data`` hold misses of the second pass are closed.
 
 Clocks
 ======
@@ -336,14 +333,15 @@ Clocks
 
 The Liberty arcs count from the ``clk`` and ``pclk`` pins and include the block's own
 clock tree. The port budgets count from the mean clock arrival at the block's port
-registers, which the top's sign-off run puts 0.362 ns after the ``clk`` pin at SS,
-0.272 ns at TT and 0.221 ns at FF (``runs/reports/rsq_top_signoff.txt``). The chip's tree
+registers, which the top's sign-off run on the clean build puts 0.471 ns after the ``clk``
+pin at SS, 0.352 ns at TT and 0.283 ns at FF (``runs/signoff.csv``). The chip's tree
 must therefore reach the ``clk`` pin that much ahead of the cores' port registers, that
-is, treat the pin as a sink with this insertion delay. Every port register but the event
-registers lies within 0.059 ns of the mean.
+is, treat the pin as a sink with this insertion delay. Every port register but three
+(``u_regs.chains_done``, up to 0.0706 ns late at SS) lies within 0.0588 ns of the mean.
 
-Scan has eight chains of 2,652 to 2,655 flops each through all three levels, which shift
-whole through the second-pass databases (``make scan_shift LEVEL=rsq_top``). A load takes
+Scan has eight chains of 2,652 to 2,654 flops each through all three levels, which shift
+whole through the final databases of the clean build and of the respin
+(``scripts/scan_shift.tcl``). A load takes
 about 26.6 us at 100 MHz.
 
 Resets
@@ -458,38 +456,30 @@ add: 1.5% for each partition from its M6 pins to its cells and macros, and 1.0% 
 top from its M7 pins to the partitions' pins and its own cells. The macro power in the
 analysis is 2.5 mW for each staging macro and 0.6 mW for each descriptor macro.
 
-.. list-table:: Worst static drop, sign-off runs read by ``scripts/ir_split.py``
+.. list-table:: Worst static drop of the clean build, sign-off runs read by ``scripts/ir_split.py``
    :header-rows: 1
-   :widths: 26 12 16 16 30
+   :widths: 34 22 22 22
 
    * - level
      - limit
-     - VDD, second pass
-     - VSS, second pass
-     - final run
+     - VDD
+     - VSS
    * - ``rsq_bank``
      - 1.5%
-     - 0.51%
-     - 0.54%
-     - to be filled from the final run
+     - 0.64%
+     - 0.67%
    * - ``rsq_seq``
      - 1.5%
      - 0.69%
      - 0.56%
-     - to be filled from the final run
    * - ``rsq_top``
      - 1.0%
-     - 0.87%
-     - 0.34%
-     - to be filled from the final run
+     - 0.77%
+     - 0.71%
    * - top and worst partition
      - 2.5%
-     - 1.56%
-     - 0.90%
-     - to be filled from the final run
-
-The second-pass figures are those of ``runs/2026-12-23-second-pass.rst``. The bank's come
-from its sign-off run of ``runs/2026-12-22-bank-signoff.rst``, which the second pass kept.
+     - 1.46%
+     - 1.38%
 
 Metal-only respin
 =================
@@ -521,7 +511,7 @@ and ``make views REVISION=respin`` writes its views.
    * - B
      - A sticky flag in each bank records that an adder returned infinity or NaN since
        the last core reset, on the spare output ``eco_out[0]``.
-     - 8 (1 flop, 7 gates)
+     - 14 (1 flop, 7 gates, 6 delay inverters)
      - bit 4 of ``BANK<i>_STATUS``, which reads 0 in the base
 
 Change A is made on the routed base bank and change B on its result, so B takes only
@@ -534,7 +524,10 @@ The top keeps its base database. Only its GDS is streamed again with the respin 
 and its SDC (``constraints/rsq_top_respin_func.sdc`` and ``_shift.sdc``) reads the base
 SDC and then drops the case analysis on bits 4, 10, 16 and 22 of the status register,
 which change B now drives. Bits 5, 11, 17 and 23 stay at 0, because ``eco_out[1]`` is
-still tied low. That new path fails hold at FF (see Open items).
+still tied low. The base's hold repair never saw that path, and the top keeps its netlist,
+so change B puts six spare inverters in series ahead of the bank's ``eco_out[0]`` port
+buffer. The path then meets hold at FF by 71 ps or more in OpenSTA
+(``runs/2026-12-23-respin.rst``).
 
 A pass writes its sums back one row a cycle with the row parity alternating, and a bank
 takes a pass command at most every second cycle, so a partial write never loses the port
@@ -556,54 +549,30 @@ Open items
 ==========
 
 These items are open at the time of writing. Most come from the project's README and
-``signoff/pending``. The respin's case analysis, the scan delay and the last two were
-found in the constraints and the views while these notes were written.
+``signoff/pending``. The scan delay and the last two were found in the constraints and
+the views while these notes were written.
 
-- The block is not signed off. The bank passes sign-off on its own. The sequencer misses
-  hold by 1.8 ps at FF on four command inputs, in func and shift mode.
-- The top misses setup by 0.097 ns at SS on the wake terms of ``cmd2_valid``,
-  ``pw0_valid`` and ``pw2_valid``, and hold by 7.9 ps at FF on 307 ``pw<i>_data``
-  inputs (see Ports and budgets).
-- Three ``pclk`` clock pins of the top reach 96 ps of slew at TT (limit 60 ps), on a
-  leaf that the leaf repair did not reach.
-- 16 of the top's 193 port registers, the event registers ``u_aon.evt_q``, arrive up to
-  0.068 ns after the mean at SS, over the 0.059 ns limit.
-- The top's LVS and the deck's cell check failed in its second-pass sign-off run,
-  because the stream step drew each partition's standard cells two or three times. The
-  stream step now copies each partition under its own cells, and LVS has passed on the
-  second-pass top streamed that way (commit 7a71b62). No full sign-off run of the top has
-  judged such a GDS yet.
-- The top's ``levels`` check fails. No bank run has judged the bank's rewritten GDS,
-  and the sequencer's own run fails on its hold miss.
-- Flat timing of the three levels fails on the second-pass netlists, with func/SS setup
-  at -0.162 ns on the sequencer's wake check and the bank copies' port registers up to
-  148 ps after the sequencer's (limit 60 ps).
-- Change A's first trial missed setup by 0.371 ns at the placement estimate. The patch
-  now registers the eighth loss, and its bench run passes, but the ECO script still
-  builds the first trial, so A's ECO, spare count, placement check and timing have to be
-  redone. Both changes have been tried only on the placed bank, not on the routed base.
-- The top's functional SDC holds bits 4 and 5 of each bank's status register at 0 by
-  case analysis, since the base ties ``eco_out`` low. Change B drives bit 4, so the
-  respin's constraints must drop the case analysis on bit 4 (``VIEWS_CONSTRAINTS``
-  names the respin's constraint folder), or the path from ``eco_out[0]`` stays untimed
-  in its views.
+- The block is not signed off. The top's port skew misses its limit: three port
+  registers (``u_regs.chains_done`` on the bottom strip) arrive up to 0.0706 ns from the
+  mean at SS and 0.0634 ns at TT, against 0.0588 ns. Flat timing across the levels
+  passes, with the port-register clock means of all levels within 25 ps.
+- Change A's turn after eight losses cannot be reached from the ports, so the bench
+  checks its effects at the ports only, and the loss counter's reset survives as a
+  mutant.
 - The interface specification gives the scan ports 5 ns of external delay in the shift
   mode, while the shift SDCs and the locked limits use 4.0 ns. The table above follows
   the constraints.
 - Three top-level mutants survive, which no test within the specification can show at
   a port. The mutant bars are met. The four-state run on netlists starts unreset data
   registers from four start states rather than X.
-- ``make signoff`` as a whole, every level rebuilt from a clean checkout and then
-  judged, has not been run.
-- In the shift mode the views do not give the sign-off figures: hold at FF reads
-  +0.0014 ns on the top (sign-off -0.0079 ns) and -0.0001 ns on the sequencer (sign-off
-  -0.0018 ns). The kit's stock sequential Liberty, which the flow and the views read,
-  conditions each clock gate's clock arc on ``(ENA) + (!ENA * SE)``. With ``scan_en``
-  held at 1, OpenSTA then passes no rising clock edge through a root gate (on the top,
-  ``u_icg_top`` shows only the falling edge at its output), so the gated registers drop
-  out of the shift-mode analysis and out of the choice of the reference register. The
-  sign-off run reads the clock gates without that condition. Shift-mode timing of the
-  views read with the stock libraries is therefore incomplete.
+- In the shift mode the views do not give the sign-off figures. The kit's stock
+  sequential Liberty, which the flow and the views read, conditions each clock gate's
+  clock arc on ``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1, OpenSTA then passes
+  no rising clock edge through a root gate (on the top, ``u_icg_top`` shows only the
+  falling edge at its output), so the gated registers drop out of the shift-mode
+  analysis and out of the choice of the reference register. The sign-off run reads the
+  clock gates without that condition. Shift-mode timing of the views read with the
+  stock libraries is therefore incomplete.
 - The views have not been judged by the sign-off command, which reads the flow's own
   files. The GDS is copied as given, and its top cell is not checked against the
   level.

@@ -180,8 +180,13 @@ respin: $(foreach step,timing finish abstract scan,$(call respin_stamp,$(step)))
 	@grep -h '^timing:' $(RESPIN_DIR)/timing/*.rpt
 	@grep -h '^scan_shift:' $(RESPIN_DIR)/scan.log
 
+# Neither change reaches the databases of the sequencer and the top, so each must equal its base.
 respin_levels: respin $(call respin_seq_stamp,seq_scan) $(call respin_top_stamp,top_scan)
 	@grep -h '^scan_shift: \(PASS\|FAIL\)' $(respin_seq_dir)/seq_scan.log $(respin_top_dir)/top_scan.log
+	@for dir in $(respin_seq_dir) $(respin_top_dir); do \
+	  cmp $$dir/9_final.odb $$dir/base/9_final.odb || exit 1; \
+	  echo "respin: $$(basename $$dir) database equals its base"; \
+	done
 
 # The sign-off runs of the respin, every level after the one it stands on. A change alone is
 # judged with -D odb=change_a/eco.odb -D tree=a on the bank's configuration.

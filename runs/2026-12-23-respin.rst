@@ -1,6 +1,6 @@
-=====================================
+=========================================
 2026-12-23: metal-only respin, all levels
-=====================================
+=========================================
 
 The respin carries change A (a partial write takes the staging write port after eight
 straight losses) and change B (a sticky infinity-or-NaN flag on ``eco_out[0]`` of each
@@ -155,19 +155,93 @@ of 20. The bench ran its twelve runs, the new ``special`` among them.
      - 35.131 mW
      - 35.133 mW
 
-Sequencer and top
-=================
+Clean build
+===========
 
-The sequencer's and the top's respin sign-off runs were started on these bases, but their
-results were not read before the machine that held the build folder was replaced, so no
-figure of them stands here. The top's run on the 0f07ebf base showed a hold miss at FF on
-the new path from ``eco_out[0]`` into the status register; it is judged again on the
-closure's clean build (``runs/2026-12-23-closure-clean.rst``).
+The respin was built again on the bases of the clean ``make signoff``
+(``runs/2026-12-23-closure-clean.rst``), in the same build folder, with four threads::
+
+    make respin THREADS=4
+    make respin_levels THREADS=4
+    signoff run signoff/LEVEL_respin.toml --out build/signoff/LEVEL_respin --record
+
+The first build took change B as above (8 spare cells), and the bank's respin passed
+sign-off on it (setup +0.0088 ns, hold +0.0051 ns). Two faults showed at the other levels.
+
+- The sequencer's run failed ``frozen`` with ``frozen.start is the final layout itself``,
+  and ``goals`` with it. The sequencer has no change, so its respin database is the base
+  database byte for byte (``cmp`` of the two files). Its configuration now has no frozen
+  table and no frozen goals, and the comment in it says why.
+- The top's status register misses hold on change B's new path. OpenSTA on the respin
+  top's netlist, extraction and SDC at FF read::
+
+      u_regs.bank_status_q[4]$_DFF_P_/D    required 326.61  actual 324.36   slack -2.26
+      u_regs.bank_status_q[10]$_DFF_P_/D   required 319.57  actual 323.47   slack  3.90
+
+  The base held these bits constant by case analysis, because ``eco_out`` is tied low,
+  so the top's hold repair never saw the path, and the top keeps its netlist in the
+  respin. The flag leaves the bank 200 ps after the bank's clk pin at FF, like the other
+  status outputs, and reaches a register whose clock arrives 192 ps after the bank's.
+
+The fix is in the bank's change B. ``scripts/eco_change.tcl`` takes ``ECO_PORT_DELAY``
+(an output and an even count of inverters) and puts that many free spare INVx1 in series
+ahead of the output's port buffer. Change B now runs with ``eco_out[0] 6``::
+
+    eco: change b takes 7 gates and 1 flops, 8 of 30 spare cells
+    eco: eco_out[0] delayed through 6 spare inverters, 14 of 30 spare cells in all
+    eco_patch: 3334 registers and 144 outputs compared over 8192 random vectors, 0 differ
+    eco: placement compared on 131843 instances, 0 differences
+
+The same OpenSTA run then read +71 ps on bit 4 and +77 to +101 ps on the other three
+banks' bits. The delay takes setup slack through change B at SS from 0.226 ns to
+0.059 ns at the bank's output budget.
+
+.. list-table:: Respin on the clean build
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup SS (ns)
+     - hold FF (ns)
+     - frozen (added, removed, moved, resized)
+   * - rsq_bank_respin
+     - SIGNOFF PASS
+     - +0.0087
+     - +0.0051
+     - 0, 0, 0, 0
+   * - rsq_seq_respin
+     - SIGNOFF PASS
+     - +0.0284
+     - +0.0117
+     - the base database itself
+   * - rsq_top_respin
+     - TOP_RESPIN_VERDICT
+
+Equivalence passed at the bank against the synthesized patched RTL, and mutants gave 29 of
+30 with the loss counter's reset as the one survivor, as before. The chains of all three
+respin levels shift whole.
+
+.. list-table:: Spare cells on the clean build
+   :header-rows: 1
+
+   * - change
+     - spare cells
+     - total
+     - limit
+   * - A
+     - 11 NOR2x1, 7 NAND2x1, 6 INVx1, 1 AO22x1, 1 XOR2x1, 3 SDFHx1 (``losses``)
+     - 29
+     - 30
+   * - B
+     - 5 NOR2x1, 1 NAND2x1, 7 INVx1 (6 of them the delay), 1 SDFHx1 (``special_seen``)
+     - 14
+     - 30
 
 What was not run
 ================
 
-- ``make signoff`` with the respin steps was not run as a whole. Its respin part was run
-  step by step as above, and ``make -n signoff`` was read.
+- ``make signoff`` with the respin steps was not run as a whole. The clean run's parent
+  make had read its recipe before the respin was merged, so the respin was run step by
+  step as above in the same build folder.
 - ``make views REVISION=respin`` and ``make spare_map REVISION=respin`` were not run to
   the end. Flat timing, idle power and the four-state run were not run on the respin.

@@ -2,7 +2,9 @@ include = ["signoff/rsq_top.limits.toml", "signoff/rsq_top.common.toml"]
 design = "build/respin/rsq_bank/tree_ab/designs/rsq_top_respin.json"
 
 # The top's database is the base's, and its partitions are the respin bank and the base
-# sequencer, each with the report of its own respin run.
+# sequencer, each with the report of its own respin run. Finishing it again on the respin
+# partitions writes the base database byte for byte and only the GDS changes, so, as for the
+# sequencer, the sign-off command refuses a [frozen] start and this level has no frozen table.
 [vars]
 respin = "build/respin"
 reports = "build/signoff"
@@ -11,11 +13,6 @@ reports = "build/signoff"
 synth = "$respin/rsq_top/1_synth.v"
 odb = "$respin/rsq_top/9_final.odb"
 gds = "$respin/rsq_top/9_final.gds"
-
-[frozen]
-start = "$respin/rsq_top/base/9_final.odb"
-keep = ["netlist", "placement", "base_layers", "pins", "outline", "clock_tree"]
-reason = "the respin changes only the bank's metal, so every cell, connection and wire of the top stays"
 
 [[mode]]
 name = "func"
@@ -38,19 +35,3 @@ lef = "$respin/rsq_seq/rsq_seq.lef"
 gds = "$respin/rsq_seq/9_final.gds"
 lib = { slow = "$respin/rsq_seq/rsq_seq_slow.lib", typical = "$respin/rsq_seq/rsq_seq_typical.lib", fast = "$respin/rsq_seq/rsq_seq_fast.lib" }
 report = "$reports/rsq_seq_respin/report.json"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0

@@ -19,49 +19,43 @@ Run records are in [runs/](runs/README.md).
 
 ## Targets and results
 
-Figures come from the closure pass (runs/2026-12-23-closure.rst): the bank and the
-sequencer built by `make` at commit 5152a4d and the top at commit 0f07ebf, each judged by
-`signoff run signoff/NAME.toml --record`.
+Figures come from one `make signoff` on a clean checkout (runs/2026-12-23-closure-clean.rst):
+every level built by `make` at the stage keys of commit a33bdfc and judged by
+`signoff run signoff/NAME.toml --record`, and the respin built and judged in the same
+build folder (runs/2026-12-23-respin.rst). Setup and hold are the func mode's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.176 ns, 35 ps uncertainty | bank +0.009 ns, sequencer +0.028 ns, top +0.031 ns | `signoff run` per level |
-| hold at FF | 8 ps uncertainty | bank +0.0052 ns, sequencer +0.0117 ns, top +0.0011 ns | `signoff run` per level |
-| sign-off verdict | SIGNOFF PASS | bank PASS, sequencer PASS, top FAIL on clock-buffer slew (electrical, 9 pins), port skew open | `signoff run` per level |
+| core clock, setup at SS 0.63 V 100 C | 1.176 ns, 35 ps uncertainty | bank +0.0090 ns, sequencer +0.0284 ns, top +0.0307 ns | `signoff run` per level |
+| hold at FF | 8 ps uncertainty | bank +0.0052 ns, sequencer +0.0117 ns, top +0.0009 ns | `signoff run` per level |
+| sign-off verdict, base | SIGNOFF PASS | bank PASS, sequencer PASS, top OPEN on port skew (`signoff/pending`) | `signoff run` per level |
+| sign-off verdict, respin | SIGNOFF PASS | RESPIN_VERDICTS | `signoff run signoff/LEVEL_respin.toml` |
 | outline | bank 8,130 to 8,440 um2, sequencer 8,105 to 8,410 um2, top at most 62,700 um2 | 8,288, 8,294 and 60,725 um2 | `signoff run` (goals) |
 | throughput, four interleaved chains | at least 3.5 beats/cycle | 3.565 | bench `workload`, every level's sign-off run |
-| bench at every level | all runs pass | 11 of 11 runs pass at each level; RTL and the final netlists (gatesim) | `signoff run` per level |
+| bench at every level | all runs pass | every run passes at each level, on RTL and on the final netlists (gatesim) | `signoff run` per level |
 | mutants | 26/30 and 14/20 | bank 30/30, 20/20; sequencer 30/30, 20/20; top 27/30, 20/20 | `signoff run` per level |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff run` per level |
-| wake gating checks (root gates) | met at SS | +87 to +124 ps after routing, before the ECO stage (was -0.097 ns) | `flow/eco_top.tcl` input, runs/ |
-| port-register clocks, partitions against the top | within 60 ps (own check) | -7 to +4 ps at the tree stage | `flow/cts_top.tcl` log |
+| coverage | 90% of lines and branches | bank and sequencer 100% and 100%, top 99.9% and 99.7% | `signoff run` per level |
+| port skew | 0.0588 ns at each level | bank 0.037 ns, sequencer 0.016 ns, top 0.0706 ns at SS (3 of 193 over, pending) | `signoff run` per level |
+| port-register clocks, partitions against the top | within 60 ps (own check) | means within 25 ps at SS and 19 ps at FF | `scripts/flat_sta.tcl` |
+| flat timing | met in both modes at SS and FF | func SS setup +0.009 ns, func FF hold +0.001 ns | `scripts/flat_sta.tcl` |
 | utilization | bank 53%, sequencer 54% (sizing target) | bank 54.5%, sequencer 56.1% with the hold buffers of the 15 ps ECO margin | `signoff run` |
 | top channels | plain channels at most 12 um | 10.10 um channels, gaps 11.05 and 10.97 um beside the sequencer, no global-route overflow | `make floorplan LEVEL=rsq_top` |
-| IR drop | partition 1.5%, top 1.0%, sum 2.5% | bank 0.67%, sequencer 0.69%, top 0.77%; top plus worst partition 1.46% (VDD) | `signoff run` per level, `scripts/ir_split.py` |
-| idle power | at most 15% of full load | 2.5% on the second-pass final netlists; the closure netlists' run was not finished | `make idle_power` |
-| SLVT share | at most 35% per level | bank 2.8% and sequencer 6.6% of placed cells | `scripts/check_floorplan.tcl` on the placed databases |
+| IR drop | partition 1.5%, top 1.0%, sum 2.5% | bank 0.67%, sequencer 0.69%, top 0.77% (worst net); top plus worst partition 1.46% (VDD) | `signoff run` per level, `scripts/ir_split.py` |
+| idle power | at most 15% of full load | 3.0% (1.34 mW against 44.99 mW, final netlists with parasitics) | `scripts/idle_power.py` |
+| SLVT share | at most 35% per level | bank 2.0%, sequencer 4.6%, top 2.2% of final cells | `scripts/vt_share.tcl` |
 | spare cells | 2% of cell area, a group in every 25 um square | bank 3.16%, sequencer 3.17% of placed cell area | `scripts/check_floorplan.tcl` |
-| change A / change B (respin) | at most 30 spare cells each | A 29 (3 flops, 26 gates), B 8 (1 flop, 7 gates) on the routed base bank, no instance added, removed, moved or resized | `make respin`, runs/2026-12-23-respin.rst |
-| respin bank, sign-off | SIGNOFF PASS | PASS: setup +0.0088 ns, hold +0.0051 ns, equivalent to the patched RTL (144 outputs, 3,377 registers) | `signoff run signoff/rsq_bank_respin.toml --record`, runs/2026-12-23-respin.rst |
-| respin sequencer and top, sign-off | SIGNOFF PASS | not yet judged on the clean build | `signoff run signoff/LEVEL_respin.toml`, runs/2026-12-23-respin.rst |
-| scan | full scan, chains shift whole | bank 2 chains of 1,715 flops, sequencer 8 chains (5,173 flops) shift whole through the final databases; top 8 chains (21,227 flops) on the second pass; the closure run was not finished | `scripts/scan_shift.tcl` |
+| change A / change B (respin) | at most 30 spare cells each | A 29 (3 flops, 26 gates), B 14 (1 flop, 7 gates, 6 delay inverters) on the routed base bank, no instance added, removed, moved or resized | `make respin` |
+| scan | full scan, chains shift whole | bank 2 chains (3,430 flops), sequencer 8 chains (5,173), top 8 chains through the partitions, on the final databases of both revisions | `scripts/scan_shift.tcl` |
 | layers | partitions M1 to M6, top M1 to M7 | as set in the flow | `flow/common.tcl` |
 
 ## Status
 
-Every level is rebuilt at its locked outline. The bank and the sequencer pass their
-sign-off runs (SIGNOFF PASS) on their final GDS. The top's sign-off run passes 27 groups, slack included (setup +0.031 ns, hold
-+0.0011 ns), DRC, LVS and the levels group. It fails on nine clock-buffer inputs over the
-library's 0.32 ns slew (electrical), and port skew stays open (4 of 193 port registers up to
-0.073 ns from the mean, limit 0.059 ns). Both stand in `signoff/pending` with their causes.
-Flat timing passes in func at both corners with the port-register clocks of all levels within
-0.025 ns, and the IR split and the four-state run pass (runs/2026-12-23-closure.rst).
-
-One `make signoff` from a clean checkout was run (started at 843789b, its clone advanced to
-0f07ebf before the top's stages, which changed top files only, so the partitions' stage keys
-were equal): both partitions passed their sign-off runs, and the top stopped in its ECO stage on
-DRT-1231 (a pin without an access point in detailed routing), so its sign-off run judged no
-layout. The top's figures above come from `make` in the working build.
+One `make signoff` on a clean checkout rebuilt every level and passed every own check. The
+bank and the sequencer pass their sign-off runs (SIGNOFF PASS). The top passes 28 groups,
+slack, electrical, DRC, LVS, IR and levels among them, and is SIGNOFF OPEN on port skew
+alone: three of its 193 port registers (`u_regs.chains_done` on the bottom strip) arrive up
+to 0.0706 ns from the mean at SS, over 0.0588 ns, after four attempts (`signoff/pending`).
+The block is therefore not signed off. RESPIN_STATUS
 
 ## RTL freeze
 

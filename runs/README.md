@@ -1,6 +1,7 @@
 # Run records
 
-Each row is a build from a commit of this repository, with `THREADS=4`. Times are wall
+Each row is a build from a commit of this repository, with `THREADS=4` unless the row gives
+another count. Times are wall
 clock on a shared 15-core machine. Timing is at the slow corner for setup and the fast
 corner for hold, with 5% OCV and 35/8 ps uncertainty, from the flow's own reports unless the
 row says `signoff`.
@@ -36,9 +37,25 @@ row says `signoff`.
 | top, ECO at commit 0f07ebf | rsq_top | ECO, GDS | +0.031 | 0 | +0.010 | 0 | 0 | 2068 | 73.3% |
 | top, signoff --record | rsq_top | SIGNOFF FAIL (electrical), clocks open | +0.031 | | +0.0011 | | 0 | 2068 | 73.3% |
 | clean make signoff, 843789b to 0f07ebf, THREADS=5 | all | partitions SIGNOFF PASS, top stopped in ECO (DRT-1231) | | | | | | | |
+| top ECO trial, commit aa66f48 on the closure's routed top | rsq_top | ECO, GDS | +0.028 | 0 | +0.011 | 0 | 0 | | |
+| top ECO trial, signoff --record | rsq_top | SIGNOFF FAIL (clocks: 157 ps clock-pin slew at TT, port skew 0.0597 ns at FF) | +0.0279 | | +0.0005 | | 0 | | |
+| clean make signoff, acfe941 to a33bdfc, THREADS=6, TOP_THREADS=10 | rsq_bank | routed, ECO, GDS | +0.006 | 0 | +0.005 | 0 | 0 | 3123 | 54.5% |
+| clean, signoff --record | rsq_bank | SIGNOFF PASS | +0.0090 | 0 | +0.0052 | | 0 | 3123 | 54.5% |
+| clean make signoff | rsq_seq | routed, ECO, GDS | +0.028 | 0 | +0.012 | 0 | 0 | 4217 | 56.1% |
+| clean, signoff --record | rsq_seq | SIGNOFF PASS | +0.0284 | 0 | +0.0117 | | 0 | 4217 | 56.1% |
+| clean make signoff | rsq_top | routed, ECO, GDS | +0.031 | 0 | +0.013 | 0 | 0 | 2029 | 73.3% |
+| clean, signoff --record | rsq_top | SIGNOFF FAIL (a stale pending row; port skew open) | +0.0307 | 0 | +0.0009 | | 0 | 2029 | 73.3% |
+| clean, signoff --record, pending rows of a33bdfc | rsq_top | SIGNOFF OPEN (port skew 0.0706 ns) | +0.0307 | 0 | +0.0009 | | 0 | 2029 | 73.3% |
+| respin on the clean build, change B without delay | rsq_bank_respin | SIGNOFF PASS | +0.0088 | 0 | +0.0051 | | 0 | 3123 | |
+| respin on the clean build | rsq_seq_respin | SIGNOFF FAIL (frozen: start is the final layout itself) | +0.0284 | | +0.0117 | | 0 | | |
+| respin on the clean build, no frozen table | rsq_seq_respin | SIGNOFF PASS | +0.0284 | 0 | +0.0117 | | 0 | 4217 | |
+| respin, change B with six delay inverters (a33bdfc) | rsq_bank_respin | SIGNOFF PASS | +0.0087 | 0 | +0.0051 | | 0 | 3123 | |
 
 Records, newest first:
 
+- [2026-12-23-closure-clean.rst](2026-12-23-closure-clean.rst): one clean `make signoff`, every level and every own check, with the figures of the README
+- [2026-12-23-top-eco.rst](2026-12-23-top-eco.rst): the top's ECO stage with clock repeaters, a second hold round and the DRT-1231 retry
+- [2026-12-23-respin.rst](2026-12-23-respin.rst): changes A and B on the routed bank, the bench through the ports, the respin of every level and its sign-off
 - [2026-12-23-closure.rst](2026-12-23-closure.rst): partitions at their locked outlines, root gates at the partitions' clk pins, the top's feeds balanced, LVS and DRC clean at the top
 
 - [2026-12-23-views.rst](2026-12-23-views.rst): the hand-off views and spare maps of the second pass, and why the SDC is written for each corner

@@ -188,14 +188,16 @@ respin_levels: respin $(call respin_seq_stamp,seq_scan) $(call respin_top_stamp,
 	  echo "respin: $$(basename $$dir) database equals its base"; \
 	done
 
-# The sign-off runs of the respin, every level after the one it stands on. A change alone is
-# judged with -D odb=change_a/eco.odb -D tree=a on the bank's configuration.
+# The sign-off runs of the respin, every level after the one it stands on. As in make signoff,
+# the verdict line decides. A change alone is judged with -D odb=change_a/eco.odb -D tree=a on
+# the bank's configuration.
 RESPIN_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
 respin_signoff: respin_levels
 	@status=0; failed=""; \
 	  for level in rsq_bank rsq_seq rsq_top; do \
 	    $(SIGNOFF) run signoff/$${level}_respin.toml --out $(RESPIN_SIGNOFF_OUT)/$${level}_respin -j $(THREADS) $(SIGNOFF_FLAGS) \
-	      $$([ $$level = rsq_top ] && echo -D reports=$(RESPIN_SIGNOFF_OUT)) || { status=1; failed="$$failed $${level}_respin"; }; \
+	      $$([ $$level = rsq_top ] && echo -D reports=$(RESPIN_SIGNOFF_OUT)) | tee $(BUILD)/$${level}_respin.signoff.log; \
+	    grep -q '^SIGNOFF PASS' $(BUILD)/$${level}_respin.signoff.log || { status=1; failed="$$failed $${level}_respin"; }; \
 	  done; \
 	  if [ $$status -eq 0 ]; then echo "respin sign-off: PASS"; else echo "respin sign-off: FAIL:$$failed"; fi; \
 	  exit $$status

@@ -41,6 +41,7 @@ ir_split:
 # netlists and IR reports. The two partitions are built side by side, and their sign-off runs go
 # beside the top's build. A failing step does not stop the rest, and the last line gives the
 # verdict. Each level's scan run reads the database that its sign-off configuration names as odb.
+# SIGNOFF OPEN exits 0, but only SIGNOFF PASS is signed off, so each run's verdict line decides.
 # The respin follows the base: its build with its scan runs, the sign-off command at each level
 # and the Vt share of its final netlists.
 SIGNOFF_FLAGS ?= --record
@@ -56,11 +57,13 @@ signoff:
 	  ( $(MAKE) --no-print-directory $(FINAL_STAGE) picture LEVEL=rsq_top THREADS=$(TOP_THREADS) > $(BUILD)/rsq_top_make.log 2>&1; \
 	    echo $$? > $(BUILD)/rsq_top_make.status ) & \
 	  for level in $(PARTITIONS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || { status=1; failed="$$failed signoff-$$level"; }; \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/$$level.signoff.log; \
+	    grep -q '^SIGNOFF PASS' $(BUILD)/$$level.signoff.log || { status=1; failed="$$failed signoff-$$level"; }; \
 	  done; \
 	  wait; cat $(BUILD)/rsq_top_make.log; \
 	  [ "$$(cat $(BUILD)/rsq_top_make.status)" = 0 ] || { status=1; failed="$$failed $(FINAL_STAGE)-rsq_top"; }; \
-	  $(SIGNOFF) run signoff/rsq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || { status=1; failed="$$failed signoff-rsq_top"; }; \
+	  $(SIGNOFF) run signoff/rsq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/rsq_top.signoff.log; \
+	  grep -q '^SIGNOFF PASS' $(BUILD)/rsq_top.signoff.log || { status=1; failed="$$failed signoff-rsq_top"; }; \
 	  for level in $(PARTITIONS) rsq_top; do \
 	    database=$$(sed -n 's/^odb *= *"\(.*\)"/\1/p' signoff/$$level.toml); \
 	    if [ -z "$$database" ]; then \

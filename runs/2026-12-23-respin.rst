@@ -215,7 +215,10 @@ banks' bits. The delay takes setup slack through change B at SS from 0.226 ns to
      - +0.0117
      - the base database itself
    * - rsq_top_respin
-     - TOP_RESPIN_VERDICT
+     - SIGNOFF OPEN (port skew, as the base)
+     - +0.0305
+     - +0.0009
+     - the base database itself
 
 Equivalence passed at the bank against the synthesized patched RTL, and mutants gave 29 of
 30 with the loss counter's reset as the one survivor, as before. The chains of all three

@@ -29,7 +29,7 @@ build folder (runs/2026-12-23-respin.rst). Setup and hold are the func mode's.
 | core clock, setup at SS 0.63 V 100 C | 1.176 ns, 35 ps uncertainty | bank +0.0090 ns, sequencer +0.0284 ns, top +0.0307 ns | `signoff run` per level |
 | hold at FF | 8 ps uncertainty | bank +0.0052 ns, sequencer +0.0117 ns, top +0.0009 ns | `signoff run` per level |
 | sign-off verdict, base | SIGNOFF PASS | bank PASS, sequencer PASS, top OPEN on port skew (`signoff/pending`) | `signoff run` per level |
-| sign-off verdict, respin | SIGNOFF PASS | RESPIN_VERDICTS | `signoff run signoff/LEVEL_respin.toml` |
+| sign-off verdict, respin | SIGNOFF PASS | bank PASS (setup +0.0087 ns, hold +0.0051 ns, equivalent to the patched RTL, no instance added, removed, moved or resized), sequencer PASS, top OPEN on the same port skew (hold on the new status path +71 ps by OpenSTA) | `signoff run signoff/LEVEL_respin.toml` |
 | outline | bank 8,130 to 8,440 um2, sequencer 8,105 to 8,410 um2, top at most 62,700 um2 | 8,288, 8,294 and 60,725 um2 | `signoff run` (goals) |
 | throughput, four interleaved chains | at least 3.5 beats/cycle | 3.565 | bench `workload`, every level's sign-off run |
 | bench at every level | all runs pass | every run passes at each level, on RTL and on the final netlists (gatesim) | `signoff run` per level |
@@ -55,7 +55,10 @@ bank and the sequencer pass their sign-off runs (SIGNOFF PASS). The top passes 2
 slack, electrical, DRC, LVS, IR and levels among them, and is SIGNOFF OPEN on port skew
 alone: three of its 193 port registers (`u_regs.chains_done` on the bottom strip) arrive up
 to 0.0706 ns from the mean at SS, over 0.0588 ns, after four attempts (`signoff/pending`).
-The block is therefore not signed off. RESPIN_STATUS
+The block is therefore not signed off. The respin (changes A and B in the bank's metal)
+passes sign-off at the bank and the sequencer and is OPEN at the top on the same port
+skew. Its bank build, the sequencer's and the top's copies, the views of both revisions and
+the spare maps were built in the clean build folder (runs/2026-12-23-respin.rst).
 
 ## RTL freeze
 
@@ -75,13 +78,19 @@ Cell area and utilization are the sign-off command's figures.
 
 Known open items:
 
-- Top electrical: nine clock-buffer inputs over 0.32 ns of slew on one tree net that runs
-  round the sequencer to the west gap (`signoff/pending`).
-- Top port skew: four port registers up to 0.073 ns from the mean (limit 0.059 ns), the
-  worst a spare flop at a chain head (`signoff/pending`).
-- The clean `make signoff` stopped at the top's ECO stage on DRT-1231. The closure notes in
-  "signoff help closing" give the remedy (destroy the named nets' wires and route again),
-  which the ECO stage does not yet do.
+- Top port skew: three port registers (`u_regs.chains_done` on the bottom strip's
+  leaves) up to 0.0706 ns from the mean at SS and 0.0634 ns at TT (limit 0.0588 ns),
+  after four attempts (`signoff/pending`, runs/2026-12-23-top-eco.rst). The top and its
+  respin are SIGNOFF OPEN on this item alone.
+- The ECO stage's retry after DRT-1231 (destroy the named pin's net and route again) was
+  exercised only on a small database built for it, since the clean build raised no
+  DRT-1231.
+- The respins of the sequencer and the top have no `[frozen]` table, because their
+  databases equal their bases byte for byte and the sign-off command refuses a frozen
+  start that is the final layout itself. `make respin_levels` compares the files instead.
+- Change B delays `eco_out[0]` through six spare inverters for hold at the top's status
+  register, which leaves 0.059 ns of setup through the change at the bank's output
+  budget.
 - Utilization is over the sizing targets (bank 54.5% against 53%, sequencer 56.1% against
   54%) by the hold buffers of the 15 ps ECO margin. The locked outline goals pass.
 - Three top-level mutants survive, and no test within the specification can show them
@@ -96,14 +105,15 @@ Known open items:
     no register of it would change, so the extra edges change nothing, and
     `BANK3_STATUS[3]` shows the gate's enable rather than its clock. The bench probes
     nothing inside the design. The idle power check sees this mutant.
-- The respin (runs/2026-12-23-respin.rst): the bank passes sign-off.
-  Change A's turn after eight losses cannot be reached from the ports, so the bench
+- Change A's turn after eight losses cannot be reached from the ports, so the bench
   checks its effects at the ports only, and its loss counter's reset survives as a mutant.
 - The four-state run on netlists starts unreset data registers from four start states
   (zeros, ones, two seeds) rather than X, since gate-level X pessimism at reconvergent
   decode otherwise reports unknowns that cannot occur. The RTL run is fully four-state.
-- Idle power and the top's scan shift were not rerun to completion on the closure
-  netlists.
+- The comparison of the hand-off views with the sign-off runs was made on the second
+  pass and not repeated on the clean build. Flat timing, idle power and the four-state
+  run were not run on the respin. `make signoff` with its respin steps has not run as a
+  whole in one invocation (runs/2026-12-23-respin.rst).
 
 ## Building and testing
 

@@ -80,7 +80,7 @@ From ``signoff run signoff/NAME.toml --record`` on the databases of this build.
      - +0.0136 / +0.0036 / +0.0009
      - 2,029
      - 60,725
-     - 73.3%
+     - 73.2%
 
 Setup and hold are the func mode's. In the shift mode setup slack is larger at every
 corner and hold slack is the same. The

@@ -72,7 +72,7 @@ partition's clk pin, at the end of an ungated feed (doc/plan.rst, wake budget).
 |---|---|---|---|---|---|
 | rsq_bank | 15,842 | 3,123 | 87.21 x 95.04 | 85.05 x 92.88 | 54.5% (target 53%) |
 | rsq_seq | 17,959 | 4,217 | 87.26 x 95.04 | 85.10 x 92.88 | 56.1% (target 54%) |
-| rsq_top | 7,013 | 2,068 | 291.71 x 208.17 | 289.55 x 206.01 | 73.3% with the partitions |
+| rsq_top | 7,013 | 2,029 | 291.71 x 208.17 | 289.55 x 206.01 | 73.2% with the partitions |
 
 Cell area and utilization are the sign-off command's figures.
 

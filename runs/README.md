@@ -43,9 +43,9 @@ row says `signoff`.
 | clean, signoff --record | rsq_bank | SIGNOFF PASS | +0.0090 | 0 | +0.0052 | | 0 | 3123 | 54.5% |
 | clean make signoff | rsq_seq | routed, ECO, GDS | +0.028 | 0 | +0.012 | 0 | 0 | 4217 | 56.1% |
 | clean, signoff --record | rsq_seq | SIGNOFF PASS | +0.0284 | 0 | +0.0117 | | 0 | 4217 | 56.1% |
-| clean make signoff | rsq_top | routed, ECO, GDS | +0.031 | 0 | +0.013 | 0 | 0 | 2029 | 73.3% |
-| clean, signoff --record | rsq_top | SIGNOFF FAIL (a stale pending row; port skew open) | +0.0307 | 0 | +0.0009 | | 0 | 2029 | 73.3% |
-| clean, signoff --record, pending rows of a33bdfc | rsq_top | SIGNOFF OPEN (port skew 0.0706 ns) | +0.0307 | 0 | +0.0009 | | 0 | 2029 | 73.3% |
+| clean make signoff | rsq_top | routed, ECO, GDS | +0.031 | 0 | +0.013 | 0 | 0 | 2029 | 73.2% |
+| clean, signoff --record | rsq_top | SIGNOFF FAIL (a stale pending row; port skew open) | +0.0307 | 0 | +0.0009 | | 0 | 2029 | 73.2% |
+| clean, signoff --record, pending rows of a33bdfc | rsq_top | SIGNOFF OPEN (port skew 0.0706 ns) | +0.0307 | 0 | +0.0009 | | 0 | 2029 | 73.2% |
 | respin on the clean build, change B without delay | rsq_bank_respin | SIGNOFF PASS | +0.0088 | 0 | +0.0051 | | 0 | 3123 | |
 | respin on the clean build | rsq_seq_respin | SIGNOFF FAIL (frozen: start is the final layout itself) | +0.0284 | | +0.0117 | | 0 | | |
 | respin on the clean build, no frozen table | rsq_seq_respin | SIGNOFF PASS | +0.0284 | 0 | +0.0117 | | 0 | 4217 | |

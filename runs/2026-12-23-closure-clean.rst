@@ -7,9 +7,10 @@ empty build folder, from 18:27 to 21:00 UTC (9,180 s). The clone was advanced to
 the respin, the sign-off configurations and the pending list, and no stage key of the
 base (``make flow_keys`` gave the same keys before and after). The parent make had read
 its recipe at acfe941, so the respin was built and judged by separate commands in the
-same build folder (``runs/2026-12-23-respin.rst``).
+same build folder (``runs/2026-12-23-respin.rst``). A second ``make signoff`` at commit
+64d291b then judged the base and the respin in one invocation (see the end).
 
-The run ended with::
+The first run ended with::
 
     make signoff: FAIL: signoff-rsq_top
 
@@ -124,3 +125,23 @@ Every own check of ``make signoff`` passed on this build:
    * - idle power
      - 1.337 mW idle against 44.99 mW under the workload, 3.0% (limit 15%), macros not
        counted
+
+Second invocation, base and respin
+----------------------------------
+
+``make signoff THREADS=6 TOP_THREADS=10`` ran again in the same build folder at commit
+64d291b, from 22:08 UTC. Every stage key was unchanged, so no stage was built again, and
+the run judged every level of both revisions and ran every own check. It takes only
+SIGNOFF PASS as passed, so the top's SIGNOFF OPEN counts as a failure::
+
+    SIGNOFF PASS rsq_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rsq_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rsq_top (not signed off): 28 passed; open: clocks; ...
+    SIGNOFF PASS rsq_bank_respin: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rsq_seq_respin: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rsq_top_respin (not signed off): 28 passed; open: clocks; ...
+    make signoff: FAIL: signoff-rsq_top respin_signoff
+
+It took 5,516 s. Every own check passed again with the figures above: scan shift at all
+three levels of both revisions, the four-state runs, the floorplan check, SLVT share of
+both revisions, the IR split, flat timing and idle power (3.0%).

@@ -243,8 +243,11 @@ respin levels shift whole.
 What was not run
 ================
 
-- ``make signoff`` with the respin steps was not run as a whole. The clean run's parent
-  make had read its recipe before the respin was merged, so the respin was run step by
-  step as above in the same build folder.
-- ``make views REVISION=respin`` and ``make spare_map REVISION=respin`` were not run to
-  the end. Flat timing, idle power and the four-state run were not run on the respin.
+- The respin was first run step by step as above, because the clean run's parent make had
+  read its recipe before the respin was merged. A second ``make signoff`` at commit
+  64d291b then judged both revisions in one invocation on the same build folder
+  (``runs/2026-12-23-closure-clean.rst``).
+- ``make views`` and ``make views REVISION=respin`` ran to the end on the clean build, and
+  the bank's respin spare map marks 29 cells for change A and 14 for change B. The views
+  were not compared with the sign-off runs on this build. Flat timing, idle power and the
+  four-state run were not run on the respin.

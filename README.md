@@ -59,6 +59,10 @@ The block is therefore not signed off. The respin (changes A and B in the bank's
 passes sign-off at the bank and the sequencer and is OPEN at the top on the same port
 skew. Its bank build, the sequencer's and the top's copies, the views of both revisions and
 the spare maps were built in the clean build folder (runs/2026-12-23-respin.rst).
+A second `make signoff` on the same build folder (commit 64d291b, no stage rebuilt) judged
+both revisions in one invocation and ended `make signoff: FAIL: signoff-rsq_top
+respin_signoff`, the top's SIGNOFF OPEN being its only miss. No release has been made,
+because `signoff run --release` admits nothing open.
 
 ## RTL freeze
 

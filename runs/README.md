@@ -50,6 +50,8 @@ row says `signoff`.
 | respin on the clean build | rsq_seq_respin | SIGNOFF FAIL (frozen: start is the final layout itself) | +0.0284 | | +0.0117 | | 0 | | |
 | respin on the clean build, no frozen table | rsq_seq_respin | SIGNOFF PASS | +0.0284 | 0 | +0.0117 | | 0 | 4217 | |
 | respin, change B with six delay inverters (a33bdfc) | rsq_bank_respin | SIGNOFF PASS | +0.0087 | 0 | +0.0051 | | 0 | 3123 | |
+| respin on the clean build, no frozen table | rsq_top_respin | SIGNOFF OPEN (port skew, as the base) | +0.0305 | 0 | +0.0009 | | 0 | 2029 | |
+| second make signoff, 64d291b, same build folder, THREADS=6 | all, both revisions | bank, sequencer and their respins SIGNOFF PASS; top and its respin SIGNOFF OPEN (port skew); every own check PASS | | | | | | | |
 
 Records, newest first:
 

@@ -116,8 +116,8 @@ Known open items:
   decode otherwise reports unknowns that cannot occur. The RTL run is fully four-state.
 - The comparison of the hand-off views with the sign-off runs was made on the second
   pass and not repeated on the clean build. Flat timing, idle power and the four-state
-  run were not run on the respin. `make signoff` with its respin steps has not run as a
-  whole in one invocation (runs/2026-12-23-respin.rst).
+  run were not run on the respin (runs/2026-12-23-respin.rst).
+- Release 1.0 is not made, because the top is SIGNOFF OPEN.
 
 ## Building and testing
 

@@ -6,6 +6,11 @@ FINAL_STAGE ?= finish
 VT_NETLIST ?= $(SIGNOFF_OUT)/$(LEVEL)/layout/final.v
 SYNTH_NETLISTS = $(foreach level,rsq_top $(PARTITIONS),$(BUILD)/$(level)/1_synth.v)
 FINAL_NETLISTS = $(foreach level,rsq_top $(PARTITIONS),$(SIGNOFF_OUT)/$(level)/layout/final.v)
+# The respin's own checks read the respin sign-off runs: four-state, flat timing and idle power.
+RESPIN_FINAL_NETLISTS = $(foreach level,rsq_top $(PARTITIONS),$(SIGNOFF_OUT)/$(level)_respin/layout/final.v)
+RESPIN_POWER_VARS = POWER_OUT=$(BUILD)/idle_power_respin POWER_SDC=constraints/rsq_top_respin_func.sdc \
+  $(foreach level,$(LEVELS),POWER_NETLIST_$(level)=$(SIGNOFF_OUT)/$(level)_respin/layout/final.v \
+    POWER_SPEF_$(level)=$(SIGNOFF_OUT)/$(level)_respin/parasitics/TT.spef)
 
 .PHONY: signoff scan_shift xprop vt_share flat_sta ir_split
 
@@ -42,8 +47,8 @@ ir_split:
 # beside the top's build. A failing step does not stop the rest, and the last line gives the
 # verdict. Each level's scan run reads the database that its sign-off configuration names as odb.
 # SIGNOFF OPEN exits 0, but only SIGNOFF PASS is signed off, so each run's verdict line decides.
-# The respin follows the base: its build with its scan runs, the sign-off command at each level
-# and the Vt share of its final netlists.
+# The respin follows the base: its build with its scan runs, the sign-off command at each level,
+# and on its final netlists the Vt share, the four-state run, flat timing and idle power.
 SIGNOFF_FLAGS ?= --record
 # The top's build runs mostly alone once the partitions' sign-off runs end, so it may take more
 # threads than each partition; the stage keys do not depend on either count.
@@ -90,5 +95,9 @@ signoff:
 	  for level in $(PARTITIONS) rsq_top; do \
 	    tclsh scripts/vt_share.tcl $(SIGNOFF_OUT)/$${level}_respin/layout/final.v $$level || { status=1; failed="$$failed vt_share-$${level}_respin"; }; \
 	  done; \
+	  BUILD=$(BUILD) scripts/xprop.sh --name final_respin --netlist $(RESPIN_FINAL_NETLISTS) || { status=1; failed="$$failed xprop-final_respin"; }; \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT) BUILD=$(BUILD) FLAT_REVISION=respin FLAT_OUT=$(BUILD)/flat_sta_respin $(STA) -no_splash -exit scripts/flat_sta.tcl \
+	    || { status=1; failed="$$failed flat_sta_respin"; }; \
+	  $(MAKE) --no-print-directory idle_power $(RESPIN_POWER_VARS) || { status=1; failed="$$failed idle_power_respin"; }; \
 	  if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL:$$failed"; fi; \
 	  exit $$status

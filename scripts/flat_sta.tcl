@@ -11,6 +11,16 @@ proc env_or {name value} {
 }
 
 set signoff_out [env_or SIGNOFF_OUT build/signoff]
+# FLAT_REVISION=respin times the respin: each level's sign-off folder LEVEL_respin and the top's
+# respin constraints.
+set revision [env_or FLAT_REVISION base]
+if {$revision eq "base"} {
+    set suffix ""
+} elseif {$revision eq "respin"} {
+    set suffix _respin
+} else {
+    fail "FLAT_REVISION '$revision' is neither base nor respin"
+}
 set out_dir [env_or FLAT_OUT [env_or BUILD build]/flat_sta]
 set modes {func shift}
 set corners {SS FF}
@@ -21,18 +31,18 @@ set lib_dir [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
 # Every level's final netlist and parasitics come from its own sign-off run.
 set missing {}
 foreach level {rsq_top rsq_bank rsq_seq} {
-    if {![file readable $signoff_out/$level/layout/final.v]} {
-        lappend missing $signoff_out/$level/layout/final.v
+    if {![file readable $signoff_out/$level$suffix/layout/final.v]} {
+        lappend missing $signoff_out/$level$suffix/layout/final.v
     }
     foreach corner $corners {
-        if {![file readable $signoff_out/$level/parasitics/$corner.spef]} {
-            lappend missing $signoff_out/$level/parasitics/$corner.spef
+        if {![file readable $signoff_out/$level$suffix/parasitics/$corner.spef]} {
+            lappend missing $signoff_out/$level$suffix/parasitics/$corner.spef
         }
     }
 }
 foreach mode $modes {
-    if {![file readable constraints/rsq_top_$mode.sdc]} {
-        lappend missing constraints/rsq_top_$mode.sdc
+    if {![file readable constraints/rsq_top${suffix}_$mode.sdc]} {
+        lappend missing constraints/rsq_top${suffix}_$mode.sdc
     }
 }
 if {[llength $missing] > 0} {
@@ -53,7 +63,7 @@ if {![info exists ::env(FLAT_MODE)]} {
     foreach mode $modes {
         foreach corner $corners {
             set log $out_dir/$mode.$corner.log
-            set status [catch {exec env FLAT_MODE=$mode FLAT_CORNER=$corner SIGNOFF_OUT=$signoff_out FLAT_OUT=$out_dir \
+            set status [catch {exec env FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REVISION=$revision SIGNOFF_OUT=$signoff_out FLAT_OUT=$out_dir \
                 [info nameofexecutable] -threads $threads -no_splash -exit [info script] > $log 2>@1}]
             set lines [lsearch -all -inline -regexp [split [exec cat $log] "\n"] {^flat_sta: }]
             puts [join $lines "\n"]
@@ -101,15 +111,15 @@ proc read_or_fail {what command} {
 }
 
 foreach level {rsq_bank rsq_seq rsq_top} {
-    read_or_fail "the $level netlist" [list read_verilog $signoff_out/$level/layout/final.v]
+    read_or_fail "the $level netlist" [list read_verilog $signoff_out/$level$suffix/layout/final.v]
 }
 read_or_fail "the netlists as one design" {link_design rsq_top}
-read_or_fail "the rsq_top parasitics" [list read_spef $signoff_out/rsq_top/parasitics/$corner.spef]
+read_or_fail "the rsq_top parasitics" [list read_spef $signoff_out/rsq_top$suffix/parasitics/$corner.spef]
 foreach {instance level} $copies {
     if {[get_cells -quiet $instance] eq ""} {
         fail "$tag: rsq_top has no instance $instance"
     }
-    read_or_fail "the $level parasitics of $instance" [list read_spef -path $instance $signoff_out/$level/parasitics/$corner.spef]
+    read_or_fail "the $level parasitics of $instance" [list read_spef -path $instance $signoff_out/$level$suffix/parasitics/$corner.spef]
 }
 
 # CONSTRAINTS
@@ -117,7 +127,7 @@ foreach {instance level} $copies {
 # and descriptor macros get the 10% derate of a typical-only view here, since in the partitions'
 # own runs it comes from their SDCs, which the flat run does not read.
 set ::clock_tree_built 1
-read_or_fail "constraints/rsq_top_$mode.sdc" [list read_sdc constraints/rsq_top_$mode.sdc]
+read_or_fail "constraints/rsq_top${suffix}_$mode.sdc" [list read_sdc constraints/rsq_top${suffix}_$mode.sdc]
 set_propagated_clock [all_clocks]
 foreach macro {fakeregfile_128x64 fakeram7_64x28} {
     set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]

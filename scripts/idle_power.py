@@ -204,6 +204,7 @@ def main():
     parser.add_argument("--load-run", default="workload")
     parser.add_argument("--limit", type=float, default=0.15)
     parser.add_argument("--corner", default="TT")
+    parser.add_argument("--sdc", default="constraints/rsq_top_func.sdc")
     parser.add_argument("--coverage", type=float, default=95.0)
     parser.add_argument("--out", default=os.path.join(os.environ.get("BUILD", "build"), "idle_power"))
     args = parser.parse_args()
@@ -233,7 +234,7 @@ def main():
         include_dirs = list(bench["inc"])
     except (OSError, ValueError, KeyError, TypeError) as error:
         fail(f"designs/rsq_top.json gives no bench files: {error}")
-    for path in bench_files + [f"tb/models/{macro}.v" for macro in MACROS] + ["scripts/idle_power.tcl"]:
+    for path in bench_files + [f"tb/models/{macro}.v" for macro in MACROS] + ["scripts/idle_power.tcl", args.sdc]:
         if not os.path.isfile(path):
             fail(f"{path} not found")
     os.makedirs(out, exist_ok=True)
@@ -366,7 +367,7 @@ endmodule
     sessions = {}
     for role, (test, start, end, vcd) in windows.items():
         environment = dict(os.environ, POWER_NETLISTS=" ".join(paths), POWER_VCD=vcd, POWER_SCOPE="rsq_tb/dut",
-                           POWER_CORNER=args.corner, POWER_COVERAGE=str(args.coverage),
+                           POWER_CORNER=args.corner, POWER_SDC=args.sdc, POWER_COVERAGE=str(args.coverage),
                            POWER_SPEF=" ".join(f"{level}={path}" for level, path in spefs.items()))
         log = open(f"{out}/{test}.sta.log", "w")
         command = ["sta", "-no_splash", "-threads", str(THREADS // 2), "-exit", "scripts/idle_power.tcl"]

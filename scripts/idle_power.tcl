@@ -58,7 +58,8 @@ proc read_cleanly {what command} {
     }
 }
 
-read_cleanly constraints/rsq_top_func.sdc {read_sdc constraints/rsq_top_func.sdc}
+set sdc $::env(POWER_SDC)
+read_cleanly $sdc [list read_sdc $sdc]
 set_propagated_clock [all_clocks]
 
 # PARASITICS

@@ -64,8 +64,7 @@ proc repair_design {args} {
   # CLOCK REPEATERS
   # A tree net from the crossbar to leaves in the west gap runs round the sequencer, and its far
   # leaf inputs still read 0.44 ns behind a BUFx12f. The loads of such a net over 150 ps move
-  # behind a BUFx12f halfway along the route, on the leg of the L that stays clear of the
-  # partitions.
+  # behind a BUFx12f halfway along their route.
   set repeated 0
   foreach inst [$block getInsts] {
     set output [$inst findITerm Y]
@@ -98,64 +97,122 @@ proc repair_design {args} {
   repair_design_only {*}$args
 }
 
-proc inside_block {x y} {
+# Clock wires run on M5 and M6, which the partitions take whole, so a repeater goes halfway
+# along a path that stays in the channels: an L, or a Z whose middle leg runs just outside a
+# partition's edge, the shortest of those that cross no partition.
+proc partition_boxes {} {
+  set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-        return 1
-      }
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  return 0
+  return $boxes
 }
 
+proc leg_is_clear {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$y0 == $y1 && $y0 > $bottom && $y0 < $top && max($x0, $x1) > $left && min($x0, $x1) < $right} {
+      return 0
+    }
+    if {$x0 == $x1 && $x0 > $left && $x0 < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc clear_path {boxes x0 y0 x1 y1} {
+  set margin 2000
+  set paths [list [list $x0 $y0 $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1 $x1 $y1]]
+  foreach box $boxes {
+    lassign $box left bottom right top
+    foreach x [list [expr {$left - $margin}] [expr {$right + $margin}]] {
+      lappend paths [list $x0 $y0 $x $y0 $x $y1 $x1 $y1]
+    }
+    foreach y [list [expr {$bottom - $margin}] [expr {$top + $margin}]] {
+      lappend paths [list $x0 $y0 $x0 $y $x1 $y $x1 $y1]
+    }
+  }
+  set best {}
+  set best_length 0
+  foreach path $paths {
+    set length 0
+    set clear 1
+    foreach {xa ya} [lrange $path 0 end-2] {xb yb} [lrange $path 2 end] {
+      set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+      if {![leg_is_clear $boxes $xa $ya $xb $yb]} {
+        set clear 0
+      }
+    }
+    if {$clear && ($best eq {} || $length < $best_length)} {
+      set best $path
+      set best_length $length
+    }
+  }
+  return [list $best $best_length]
+}
+
+proc path_point {path distance} {
+  foreach {xa ya} [lrange $path 0 end-2] {xb yb} [lrange $path 2 end] {
+    set leg [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$distance <= $leg} {
+      set fraction [expr {$leg > 0 ? double($distance) / $leg : 0.0}]
+      return [list [expr {$xa + ($xb - $xa) * $fraction}] [expr {$ya + ($yb - $ya) * $fraction}]]
+    }
+    set distance [expr {$distance - $leg}]
+  }
+  return [lrange $path end-1 end]
+}
+
+# Loads whose halfway points lie within 25 um of each other share a repeater.
 proc repeat_clock_loads {driver loads} {
   set block [ord::get_db_block]
   set net [[$driver findITerm Y] getNet]
+  set boxes [partition_boxes]
   lassign [pin_xy [$driver findITerm Y]] driver_x driver_y
-  set x 0
-  set y 0
+  set groups {}
   foreach iterm $loads {
     lassign [pin_xy $iterm] pin_x pin_y
-    set x [expr {$x + $pin_x / [llength $loads]}]
-    set y [expr {$y + $pin_y / [llength $loads]}]
-  }
-  set half [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 2.0}]
-  set step_x [expr {$x > $driver_x ? 1 : -1}]
-  set step_y [expr {$y > $driver_y ? 1 : -1}]
-  set candidates {}
-  foreach order {xy yx} {
-    set along [expr {$order eq "xy" ? abs($x - $driver_x) : abs($y - $driver_y)}]
-    if {$order eq "xy"} {
-      set point_x [expr {$driver_x + $step_x * min($half, $along)}]
-      set point_y [expr {$driver_y + $step_y * max(0.0, $half - $along)}]
-    } else {
-      set point_y [expr {$driver_y + $step_y * min($half, $along)}]
-      set point_x [expr {$driver_x + $step_x * max(0.0, $half - $along)}]
+    lassign [clear_path $boxes $driver_x $driver_y $pin_x $pin_y] path length
+    if {$path eq {}} {
+      error "eco: no path clear of the partitions from [$net getName]'s driver to [[$iterm getInst] getName]"
     }
-    if {![inside_block $point_x $point_y]} {
-      lappend candidates [list $point_x $point_y]
+    lassign [path_point $path [expr {$length / 2.0}]] point_x point_y
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y members
+      if {abs($group_x - $point_x) + abs($group_y - $point_y) <= 25000} {
+        lset groups $index [list $group_x $group_y [concat $members [list $iterm]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $point_x $point_y [list $iterm]]
     }
   }
-  if {[llength $candidates] == 0} {
-    error "eco: no place clear of the partitions for a repeater on [$net getName]"
-  }
-  lassign [lindex $candidates 0] point_x point_y
   set name [regsub -all {[^A-Za-z0-9]+} [$net getName] _]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_repeat_$name]
-  set far_net [odb::dbNet_create $block clknet_repeat_$name]
-  $far_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $far_net
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $far_net
+  set count 0
+  foreach group $groups {
+    lassign $group point_x point_y members
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_repeat_${name}_$count]
+    set far_net [odb::dbNet_create $block clknet_repeat_${name}_$count]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    $buffer setLocation [expr {int($point_x)}] [expr {int($point_y)}]
+    $buffer setPlacementStatus PLACED
+    incr count
+    puts [format "eco: %d loads of %s behind a repeater at (%.1f, %.1f)" [llength $members] [$net getName] \
+      [expr {$point_x / 1000.0}] [expr {$point_y / 1000.0}]]
   }
-  $buffer setLocation [expr {int($point_x)}] [expr {int($point_y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "eco: %d loads of %s behind a repeater at (%.1f, %.1f)" [llength $loads] [$net getName] \
-    [expr {$point_x / 1000.0}] [expr {$point_y / 1000.0}]]
 }
 
 # PORT REGISTERS
@@ -184,6 +241,196 @@ proc port_register_arrivals {} {
     }
   }
   return $arrivals
+}
+
+# Late arrival at every register of the level, partitions and clock gates aside: the mean that
+# port skew counts from.
+proc register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -rise_clock clk -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# LATE PORT REGISTERS
+# The tree stage balances port registers on estimated wires, which cross the partitions, while
+# the routed clock wires go round them. On the clean build the top's tree rose from the clk pin
+# at the south edge to the north of the sequencer and came back round it, and port registers
+# in the bottom strip and the channels landed up to 83 ps after the mean on the routed
+# extraction. A branch pin above such registers (a buffer input, or a clock gate's clock pin
+# so that no register leaves its gate) is fed again from a net higher on its own path: a
+# BUFx12f beside that net's driver, the wire along a channel path of at most 150 um, and as
+# many BUFx4 at the pin as land the registers nearest the mean. The lowest pin that lands
+# within 10 ps is taken, so the fewest registers move.
+set refeed_buffer_ps 18.0
+set refeed_step_ps 25.5
+set refeed_wire_ps_per_um 0.3
+
+proc db_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc net_driver {net} {
+  return [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+}
+
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [$inst findITerm A]
+  }
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  return ""
+}
+
+proc load_count {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+
+# Branch pins from a register's leaf up to the clock port, each with the nets above it that it
+# may be fed from: those up to the next clock gate. A pin that is the only load of its net is
+# left out, since its driver would be left without loads, and detailed routing stops on a
+# driver that no guide reaches (DRT-0222). Its driver's input stands in for it.
+proc branch_pins {clock_pin} {
+  set driver [net_driver [$clock_pin getNet]]
+  set pins {}
+  while {$driver ne "" && [set input [clock_input [$driver getInst]]] ne "" && [$input getNet] ne "NULL"} {
+    lappend pins $input
+    set driver [net_driver [$input getNet]]
+  }
+  set found {}
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    set pin [lindex $pins $index]
+    set nets {}
+    foreach above [lrange $pins $index+1 end] {
+      if {[string match ICG* [[[$above getInst] getMaster] getName]]} {
+        break
+      }
+      lappend nets [$above getNet]
+    }
+    if {[load_count [$pin getNet]] > 1} {
+      lappend found $pin $nets
+    }
+  }
+  return $found
+}
+
+proc refeed_plan {pin nets target boxes} {
+  global refeed_buffer_ps refeed_step_ps refeed_wire_ps_per_um
+  lassign [pin_xy $pin] x y
+  set best {}
+  foreach net $nets {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [pin_xy $driver] driver_x driver_y
+    lassign [clear_path $boxes $driver_x $driver_y $x $y] path length
+    set length [expr {$length / 1000.0}]
+    if {$path eq {} || $length > 150.0} {
+      continue
+    }
+    set landed [expr {[db_arrival $driver] + $refeed_buffer_ps + $refeed_wire_ps_per_um * $length}]
+    set steps [expr {max(0, int(round(($target - $landed) / $refeed_step_ps)))}]
+    set error [expr {abs($landed + $steps * $refeed_step_ps - $target)}]
+    if {$best eq {} || $error < [lindex $best 2] - 1.0} {
+      set best [list $net $steps $error $length]
+    }
+  }
+  return $best
+}
+
+proc refeed {pin net steps} {
+  set block [ord::get_db_block]
+  set name [regsub -all {[^A-Za-z0-9]+} "[[$pin getInst] getName]" _]
+  lassign [pin_xy [net_driver $net]] driver_x driver_y
+  lassign [pin_xy $pin] x y
+  $pin disconnect
+  set feed $net
+  for {set index 0} {$index <= $steps} {incr index} {
+    set master [expr {$index == 0 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_refeed_${name}_$index]
+    set output [odb::dbNet_create $block clknet_refeed_${name}_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    if {$index == 0} {
+      $buffer setLocation $driver_x $driver_y
+    } else {
+      $buffer setLocation $x $y
+    }
+    $buffer setPlacementStatus PLACED
+    set feed $output
+  }
+  $pin connect $feed
+}
+
+proc late_port_registers {} {
+  set mean [register_mean]
+  set late [dict create]
+  dict for {clock_pin arrival} [port_register_arrivals] {
+    if {$arrival - $mean > 30.0} {
+      dict set late [sta::sta_to_db_pin $clock_pin] [expr {$arrival - $mean}]
+    }
+  }
+  return $late
+}
+
+proc refeed_late_registers {} {
+  set boxes [partition_boxes]
+  set late [late_port_registers]
+  set branches [dict create]
+  dict for {clock_pin offset} $late {
+    dict set branches $clock_pin [branch_pins $clock_pin]
+  }
+  set done [dict create]
+  set moved 0
+  dict for {clock_pin offset} $late {
+    set chosen {}
+    foreach {pin nets} [dict get $branches $clock_pin] {
+      if {[dict exists $done [[$pin getInst] getName]]} {
+        set chosen done
+        break
+      }
+    }
+    if {$chosen eq "done"} {
+      continue
+    }
+    foreach {pin nets} [dict get $branches $clock_pin] {
+      set plan [refeed_plan $pin $nets [expr {[db_arrival $pin] - $offset}] $boxes]
+      if {$plan ne {} && ($chosen eq {} || [lindex $plan 2] < [lindex $chosen 3])} {
+        set chosen [list $pin {*}$plan]
+      }
+      if {$chosen ne {} && [lindex $chosen 3] <= 10.0} {
+        break
+      }
+    }
+    if {$chosen eq {} || [lindex $chosen 3] > $offset - 10.0} {
+      puts [format "eco: no feed found for %s/%s, %+.0f ps from the mean" [[$clock_pin getInst] getName] \
+        [[$clock_pin getMTerm] getName] $offset]
+      continue
+    }
+    lassign $chosen pin net steps error length
+    if {[load_count [$pin getNet]] < 2} {
+      puts "eco: [[$pin getInst] getName] is the last load of its net and keeps its feed"
+      continue
+    }
+    dict set done [[$pin getInst] getName] 1
+    puts [format "eco: %s (%+.0f ps from the mean) fed from %s over %.0f um and %d BUFx4, about %.0f ps off" \
+      [[$pin getInst] getName] $offset [$net getName] $length $steps $error]
+    refeed $pin $net $steps
+    incr moved
+  }
+  puts "eco: $moved branches fed again for late port registers"
+  return $moved
 }
 
 # PIN ACCESS
@@ -218,25 +465,28 @@ proc detailed_route {args} {
 
 source flow/eco.tcl
 
-# SECOND ROUND
-# The first round times its repeaters and hold buffers on estimates, and a
-# trial with repeaters alone ended 4 ps short of hold after routing. The routed result is
-# extracted again, and hold under the margin is repaired on that extraction and routed in place.
-set env(EXTRACT_ODB) $build_dir/8_eco.odb
-set env(EXTRACT_SPEF) $build_dir/8_eco_first.spef
-exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl > $build_dir/8_eco_first_extract.log 2>@1
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/8_eco_first.spef
-}
-lassign [timing_summary "first round"] wns tns hold
-set arrivals [dict values [port_register_arrivals]]
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "eco: port registers from %.1f to %.1f ps about the mean" \
-  [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
-report_check_types -max_slew -max_capacitance -violators > $build_dir/8_eco_first_electrical.rpt
-puts "eco: [sta::max_slew_violation_count] slew misses after the first round"
+# LATER ROUNDS
+# The first round times its repeaters and hold buffers on estimates, and a trial with repeaters
+# alone ended 4 ps short of hold after routing. The routed result is extracted again, late port
+# registers are fed again, and hold under the margin is repaired on that extraction and routed
+# in place. The fed branches are timed without wires until they are routed, so a third round
+# checks hold on their extraction.
+for {set round 2} {$round <= 3} {incr round} {
+  set previous [lindex {- - first second} $round]
+  set env(EXTRACT_ODB) $build_dir/8_eco.odb
+  set env(EXTRACT_SPEF) $build_dir/8_eco_$previous.spef
+  exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl > $build_dir/8_eco_${previous}_extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/8_eco_$previous.spef
+  }
+  lassign [timing_summary "$previous round"] wns tns hold
+  set arrivals [dict values [port_register_arrivals]]
+  set mean [register_mean]
+  puts [format "eco: port registers from %.1f to %.1f ps about the mean of all registers" \
+    [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+  report_check_types -max_slew -max_capacitance -violators > $build_dir/8_eco_${previous}_electrical.rpt
+  puts "eco: [sta::max_slew_violation_count] slew misses after the $previous round"
 
-if {$hold < 1e-3 * $hold_margin} {
   set masters_before [dict create]
   set places_before [dict create]
   foreach inst [$block getInsts] {
@@ -249,9 +499,17 @@ if {$hold < 1e-3 * $hold_margin} {
       dict set pins_before [$net getName] [pins_of $net]
     }
   }
+  set late [expr {$round == 2 ? [dict size [late_port_registers]] : 0}]
+  if {$late == 0 && $hold >= 1e-3 * $hold_margin} {
+    puts "eco: the $previous round meets hold with its margin and has no late port registers, so round $round changes nothing"
+    break
+  }
 
   remove_fillers
   global_route -start_incremental
+  if {$late > 0} {
+    refeed_late_registers
+  }
   unset_dont_use {HB*_ASAP7_75t_L}
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use {HB*_ASAP7_75t_L}
@@ -285,18 +543,16 @@ if {$hold < 1e-3 * $hold_margin} {
     incr touched $changed
   }
   global_route -end_incremental
-  puts "eco: $touched nets routed again in the second round"
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build_dir/8_eco_second_drc.rpt
+  puts "eco: $touched nets routed again in round $round"
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build_dir/8_eco_round${round}_drc.rpt
   filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
   global_connect
   check_placement -verbose
-  set file [open $build_dir/8_eco_second_drc.rpt]
+  set file [open $build_dir/8_eco_round${round}_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
   if {$violations > 0 || ![design_is_routed]} {
-    error "the second round leaves $violations routing violations or unrouted nets; see 8_eco_second_drc.rpt"
+    error "round $round leaves $violations routing violations or unrouted nets; see 8_eco_round${round}_drc.rpt"
   }
   save_checkpoint 8_eco
-} else {
-  puts "eco: the first round meets hold with its margin, so the second changes nothing"
 }

@@ -467,12 +467,12 @@ source flow/eco.tcl
 
 # LATER ROUNDS
 # The first round times its repeaters and hold buffers on estimates, and a trial with repeaters
-# alone ended 4 ps short of hold after routing. The routed result is extracted again, late port
-# registers are fed again, and hold under the margin is repaired on that extraction and routed
-# in place. The fed branches are timed without wires until they are routed, so a third round
-# checks hold on their extraction.
-for {set round 2} {$round <= 3} {incr round} {
-  set previous [lindex {- - first second} $round]
+# alone ended 4 ps short of hold after routing. The routed result is extracted again, and late
+# port registers are fed again and routed in a round of their own, since a hold repair that took
+# the fed branches unrouted cost 24 ps of setup on the clean build. Later rounds repair setup and
+# hold under the margin on each extraction and route in place, until both are met.
+for {set round 2} {$round <= 5} {incr round} {
+  set previous [lindex {- - first second third fourth} $round]
   set env(EXTRACT_ODB) $build_dir/8_eco.odb
   set env(EXTRACT_SPEF) $build_dir/8_eco_$previous.spef
   exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl > $build_dir/8_eco_${previous}_extract.log 2>@1
@@ -500,8 +500,12 @@ for {set round 2} {$round <= 3} {incr round} {
     }
   }
   set late [expr {$round == 2 ? [dict size [late_port_registers]] : 0}]
-  if {$late == 0 && $hold >= 1e-3 * $hold_margin} {
-    puts "eco: the $previous round meets hold with its margin and has no late port registers, so round $round changes nothing"
+  if {$late == 0 && $wns >= 0 && $hold >= 1e-3 * $hold_margin} {
+    puts "eco: the $previous round meets setup and hold and has no late port registers, so round $round changes nothing"
+    break
+  }
+  if {$round == 5} {
+    puts "eco: the fourth round leaves setup WNS [format %.3f $wns] ns and hold WNS [format %.3f $hold] ns"
     break
   }
 
@@ -509,10 +513,14 @@ for {set round 2} {$round <= 3} {incr round} {
   global_route -start_incremental
   if {$late > 0} {
     refeed_late_registers
+  } else {
+    if {$wns < 0} {
+      repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    }
+    unset_dont_use {HB*_ASAP7_75t_L}
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use {HB*_ASAP7_75t_L}
   }
-  unset_dont_use {HB*_ASAP7_75t_L}
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use {HB*_ASAP7_75t_L}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before [$inst getName]]} {
       $inst setPlacementStatus LOCKED

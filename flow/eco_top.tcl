@@ -267,7 +267,10 @@ proc register_mean {} {
 # so that no register leaves its gate) is fed again from a net higher on its own path: a
 # BUFx12f beside that net's driver, the wire along a channel path of at most 150 um, and as
 # many BUFx4 at the pin as land the registers nearest the mean. The lowest pin that lands
-# within 10 ps is taken, so the fewest registers move.
+# within 10 ps is taken, so the fewest registers move. Each tapped net takes one BUFx12f,
+# which every branch fed from it shares, and only nets driven by a BUFx8 or stronger or by a
+# clock gate are tapped. With a BUFx12f for each branch, three of them on the BUFx4 delay
+# chain behind the clk pin, the top's tree landed 24 ps later and setup missed by 16 ps.
 set refeed_buffer_ps 18.0
 set refeed_step_ps 25.5
 set refeed_wire_ps_per_um 0.3
@@ -329,7 +332,7 @@ proc refeed_plan {pin nets target boxes} {
   set best {}
   foreach net $nets {
     set driver [net_driver $net]
-    if {$driver eq ""} {
+    if {$driver eq "" || ![regexp {^(BUFx([89]|[1-9][0-9])|ICG)} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     lassign [pin_xy $driver] driver_x driver_y
@@ -348,14 +351,21 @@ proc refeed_plan {pin nets target boxes} {
   return $best
 }
 
+set refeed_trunks [dict create]
 proc refeed {pin net steps} {
+  global refeed_trunks
   set block [ord::get_db_block]
   set name [regsub -all {[^A-Za-z0-9]+} "[[$pin getInst] getName]" _]
   lassign [pin_xy [net_driver $net]] driver_x driver_y
   lassign [pin_xy $pin] x y
   $pin disconnect
   set feed $net
-  for {set index 0} {$index <= $steps} {incr index} {
+  set first 0
+  if {[dict exists $refeed_trunks [$net getName]]} {
+    set feed [dict get $refeed_trunks [$net getName]]
+    set first 1
+  }
+  for {set index $first} {$index <= $steps} {incr index} {
     set master [expr {$index == 0 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_refeed_${name}_$index]
     set output [odb::dbNet_create $block clknet_refeed_${name}_$index]
@@ -364,6 +374,7 @@ proc refeed {pin net steps} {
     [$buffer findITerm Y] connect $output
     if {$index == 0} {
       $buffer setLocation $driver_x $driver_y
+      dict set refeed_trunks [$net getName] $output
     } else {
       $buffer setLocation $x $y
     }

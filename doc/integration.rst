@@ -10,11 +10,14 @@ and crossbar, the drain, the APB registers, the always-on control and the root c
 gates. The chip sees only the top's ports, its supply straps on M7 and its views.
 
 The block is not signed off yet. One ``make signoff`` on a clean checkout
-(``runs/2026-12-23-closure-clean.rst``) gives SIGNOFF PASS at both partitions and SIGNOFF
-OPEN at the top, on port skew alone. The open items at the end list what is missing, and
-every figure below names the run or file it comes from. The comparison of the views with
-the sign-off runs was made on the second pass (``runs/2026-12-23-second-pass.rst``) and
-has not been repeated on the clean build.
+(``runs/2026-12-24-clean-build.rst``) gives SIGNOFF PASS at both partitions and SIGNOFF
+FAIL at the top, on three small misses that the ECO stage's port-skew fix brought in: setup
+-0.0163 ns at SS on two spine paths into bank 1, hold -0.0031 ns at FF on one APB input and
+one pin 14 ps over the slew limit. The open items at the end list what is missing, and
+every figure below names the run or file it comes from. Figures that name the build of
+``runs/2026-12-23-closure-clean.rst`` were not measured again on the later build. The
+comparison of the views with the sign-off runs was made on the second pass
+(``runs/2026-12-23-second-pass.rst``) and has not been repeated on either clean build.
 
 Hand-off views
 ==============
@@ -303,9 +306,10 @@ ports have 4.0 ns of external delay (5,965 ps left in the block). In the functio
 is not read. Each reset input has a bound of one core cycle to its synchronizer and no hold
 check.
 
-The top's sign-off run on the clean build meets every budget in the table, with setup
-+0.0307 ns at SS and hold +0.0009 ns at FF (``runs/reports/rsq_top_signoff.txt``). The
-wake terms and the ``pw<i>_data`` hold misses of the second pass are closed.
+The top's sign-off run on the clean build of ``runs/2026-12-24-clean-build.rst`` meets
+every budget in the table but two. Setup reads -0.0163 ns at SS on two spine paths into
+bank 1, and hold reads -0.0031 ns at FF on ``apb_pwdata[0]`` (``runs/reports/rsq_top_signoff.txt``).
+The wake terms and the ``pw<i>_data`` hold misses of the second pass are closed.
 
 Clocks
 ======
@@ -333,11 +337,11 @@ Clocks
 
 The Liberty arcs count from the ``clk`` and ``pclk`` pins and include the block's own
 clock tree. The port budgets count from the mean clock arrival at the block's port
-registers, which the top's sign-off run on the clean build puts 0.471 ns after the ``clk``
-pin at SS, 0.352 ns at TT and 0.283 ns at FF (``runs/signoff.csv``). The chip's tree
-must therefore reach the ``clk`` pin that much ahead of the cores' port registers, that
-is, treat the pin as a sink with this insertion delay. Every port register but three
-(``u_regs.chains_done``, up to 0.0706 ns late at SS) lies within 0.0588 ns of the mean.
+registers, which the top's sign-off run on the clean build puts 0.483 ns after the ``clk``
+pin at SS, 0.360 ns at TT and 0.290 ns at FF (``runs/reports/rsq_top_signoff.txt``). The
+chip's tree must therefore reach the ``clk`` pin that much ahead of the cores' port
+registers, that is, treat the pin as a sink with this insertion delay. Every port register
+lies within 0.0300 ns of the mean at SS, against 0.0588 ns.
 
 Scan has eight chains of 2,652 to 2,654 flops each through all three levels, which shift
 whole through the final databases of the clean build and of the respin
@@ -552,10 +556,19 @@ These items are open at the time of writing. Most come from the project's README
 ``signoff/pending``. The scan delay and the last two were found in the constraints and
 the views while these notes were written.
 
-- The block is not signed off. The top's port skew misses its limit: three port
-  registers (``u_regs.chains_done`` on the bottom strip) arrive up to 0.0706 ns from the
-  mean at SS and 0.0634 ns at TT, against 0.0588 ns. Flat timing across the levels
-  passes, with the port-register clock means of all levels within 25 ps.
+- The block is not signed off. The top misses setup by 0.0163 ns at SS on two spine
+  paths into bank 1 and hold by 0.0031 ns at FF on ``apb_pwdata[0]``, and one pin (the
+  ECO stage's buffer at bank 2's ``scan_in[1]``) has 0.3339 ns of slew at SS against
+  0.32 ns. The setup miss comes from the port-skew fix, whose feeds load the delay chain
+  behind the ``clk`` pin (``signoff/pending``). On that build flat timing across the levels
+  fails on the same late tree (func SS setup -0.029 ns, hold -0.006 ns at FF), with the
+  port-register clock means of all levels within 45 ps. Shared feed buffers remove the
+  setup miss on a trial of the same routed top (``runs/2026-12-24-clean-build.rst``), which
+  no full sign-off run has judged yet.
+- The sequencer's and the top's respin databases equal their bases byte for byte, and the
+  sign-off command refuses a frozen start that is the final layout itself. Their frozen
+  checks stand in ``signoff/pending`` under ``tool:`` rows, and ``make respin_levels``
+  compares the files instead.
 - Change A's turn after eight losses cannot be reached from the ports, so the bench
   checks its effects at the ports only, and the loss counter's reset survives as a
   mutant.

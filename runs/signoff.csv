@@ -6,18 +6,18 @@ rsq_bank,bench_idle_end_ns,5470
 rsq_bank,bench_idle_start_ns,570
 rsq_bank,bench_workload_end_ns,2922.9
 rsq_bank,bench_workload_start_ns,221.3
-rsq_bank,cell_area_um2,3122.63
+rsq_bank,cell_area_um2,3124.09
 rsq_bank,core_area_um2,7899.44
 rsq_bank,die_area_um2,8288.44
 rsq_bank,excepted_endpoints,0
 rsq_bank,exceptions,2
-rsq_bank,hold_slack_ns,0.00516
+rsq_bank,hold_slack_ns,0.005671
 rsq_bank,period_ns,1.176
-rsq_bank,power_mw,35.1313
-rsq_bank,setup_slack_ns,0.009036
+rsq_bank,power_mw,35.1335
+rsq_bank,setup_slack_ns,0.032416
 rsq_bank,synth_cells,15842
 rsq_bank,timed_endpoints,14544
-rsq_bank,wire_length_um,95439.6
+rsq_bank,wire_length_um,95446.1
 rsq_bank_respin,bench_beats_per_cycle,3.565
 rsq_bank_respin,bench_cycles,2298
 rsq_bank_respin,bench_idle_cycles,4166
@@ -25,18 +25,18 @@ rsq_bank_respin,bench_idle_end_ns,5470
 rsq_bank_respin,bench_idle_start_ns,570
 rsq_bank_respin,bench_workload_end_ns,2922.9
 rsq_bank_respin,bench_workload_start_ns,221.3
-rsq_bank_respin,cell_area_um2,3122.63
+rsq_bank_respin,cell_area_um2,3124.09
 rsq_bank_respin,core_area_um2,7899.44
 rsq_bank_respin,die_area_um2,8288.44
 rsq_bank_respin,excepted_endpoints,0
 rsq_bank_respin,exceptions,2
-rsq_bank_respin,hold_slack_ns,0.005102
+rsq_bank_respin,hold_slack_ns,0.005614
 rsq_bank_respin,period_ns,1.176
-rsq_bank_respin,power_mw,35.1335
-rsq_bank_respin,setup_slack_ns,0.008739
+rsq_bank_respin,power_mw,35.1356
+rsq_bank_respin,setup_slack_ns,0.032215
 rsq_bank_respin,synth_cells,15832
 rsq_bank_respin,timed_endpoints,14554
-rsq_bank_respin,wire_length_um,96063.7
+rsq_bank_respin,wire_length_um,96068.9
 rsq_seq,bench_beats_per_cycle,3.565
 rsq_seq,bench_cycles,2298
 rsq_seq,bench_idle_cycles,4166
@@ -82,19 +82,19 @@ rsq_top,bench_idle_end_ns,5470
 rsq_top,bench_idle_start_ns,570
 rsq_top,bench_workload_end_ns,2922.9
 rsq_top,bench_workload_start_ns,221.3
-rsq_top,cell_area_um2,2028.6
+rsq_top,cell_area_um2,2138.61
 rsq_top,core_area_um2,59649.8
 rsq_top,die_area_um2,60724.9
 rsq_top,excepted_endpoints,416
 rsq_top,exceptions,21
-rsq_top,hold_slack_ns,0.000861
+rsq_top,hold_slack_ns,-0.003127
 rsq_top,max_delays_ns,1.176
 rsq_top,period_ns,1.176
-rsq_top,power_mw,155.711
-rsq_top,setup_slack_ns,0.030664
+rsq_top,power_mw,156.427
+rsq_top,setup_slack_ns,-0.016298
 rsq_top,synth_cells,7013
 rsq_top,timed_endpoints,12504
-rsq_top,wire_length_um,253594
+rsq_top,wire_length_um,270149
 rsq_top_respin,bench_beats_per_cycle,3.565
 rsq_top_respin,bench_cycles,2298
 rsq_top_respin,bench_idle_cycles,4166
@@ -102,16 +102,16 @@ rsq_top_respin,bench_idle_end_ns,5470
 rsq_top_respin,bench_idle_start_ns,570
 rsq_top_respin,bench_workload_end_ns,2922.9
 rsq_top_respin,bench_workload_start_ns,221.3
-rsq_top_respin,cell_area_um2,2028.6
+rsq_top_respin,cell_area_um2,2138.61
 rsq_top_respin,core_area_um2,59649.8
 rsq_top_respin,die_area_um2,60724.9
 rsq_top_respin,excepted_endpoints,416
 rsq_top_respin,exceptions,21
-rsq_top_respin,hold_slack_ns,0.000861
+rsq_top_respin,hold_slack_ns,-0.003127
 rsq_top_respin,max_delays_ns,1.176
 rsq_top_respin,period_ns,1.176
-rsq_top_respin,power_mw,155.72
-rsq_top_respin,setup_slack_ns,0.030533
+rsq_top_respin,power_mw,156.436
+rsq_top_respin,setup_slack_ns,-0.016229
 rsq_top_respin,synth_cells,7013
 rsq_top_respin,timed_endpoints,12512
-rsq_top_respin,wire_length_um,253594
+rsq_top_respin,wire_length_um,270149

@@ -19,50 +19,67 @@ Run records are in [runs/](runs/README.md).
 
 ## Targets and results
 
-Figures come from one `make signoff` on a clean checkout (runs/2026-12-23-closure-clean.rst):
-every level built by `make` at the stage keys of commit a33bdfc and judged by
-`signoff run signoff/NAME.toml --record`, and the respin built and judged in the same
-build folder (runs/2026-12-23-respin.rst). Setup and hold are the func mode's.
+Figures come from one `make signoff THREADS=6 TOP_THREADS=10` in a fresh clone of commit
+d175c13 on an empty build folder (runs/2026-12-24-clean-build.rst): every level built by
+`make` and judged by `signoff run signoff/NAME.toml --record`, then the respin built and
+judged in the same invocation. Setup and hold are the func mode's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.176 ns, 35 ps uncertainty | bank +0.0090 ns, sequencer +0.0284 ns, top +0.0307 ns | `signoff run` per level |
-| hold at FF | 8 ps uncertainty | bank +0.0052 ns, sequencer +0.0117 ns, top +0.0009 ns | `signoff run` per level |
-| sign-off verdict, base | SIGNOFF PASS | bank PASS, sequencer PASS, top OPEN on port skew (`signoff/pending`) | `signoff run` per level |
-| sign-off verdict, respin | SIGNOFF PASS | bank PASS (setup +0.0087 ns, hold +0.0051 ns, equivalent to the patched RTL, no instance added, removed, moved or resized), sequencer PASS, top OPEN on the same port skew (hold on the new status path +71 ps by OpenSTA) | `signoff run signoff/LEVEL_respin.toml` |
+| core clock, setup at SS 0.63 V 100 C | 1.176 ns, 35 ps uncertainty | bank +0.0324 ns, sequencer +0.0284 ns, top -0.0163 ns (2 endpoints, pending) | `signoff run` per level |
+| hold at FF | 8 ps uncertainty | bank +0.0057 ns, sequencer +0.0117 ns, top -0.0031 ns (1 endpoint, pending) | `signoff run` per level |
+| sign-off verdict, base | SIGNOFF PASS | bank PASS, sequencer PASS, top FAIL on slack and electrical (`signoff/pending`) | `signoff run` per level |
+| sign-off verdict, respin | SIGNOFF PASS | bank PASS (setup +0.0322 ns, hold +0.0056 ns, equivalent to the patched RTL, no instance added, removed, moved or resized), sequencer PASS, top FAIL on the base top's slack and electrical misses; with frozen tables and `tool:` rows, sequencer OPEN | `signoff run signoff/LEVEL_respin.toml` | `signoff run signoff/LEVEL_respin.toml` |
 | outline | bank 8,130 to 8,440 um2, sequencer 8,105 to 8,410 um2, top at most 62,700 um2 | 8,288, 8,294 and 60,725 um2 | `signoff run` (goals) |
 | throughput, four interleaved chains | at least 3.5 beats/cycle | 3.565 | bench `workload`, every level's sign-off run |
 | bench at every level | all runs pass | every run passes at each level, on RTL and on the final netlists (gatesim) | `signoff run` per level |
 | mutants | 26/30 and 14/20 | bank 30/30, 20/20; sequencer 30/30, 20/20; top 27/30, 20/20 | `signoff run` per level |
 | coverage | 90% of lines and branches | bank and sequencer 100% and 100%, top 99.9% and 99.7% | `signoff run` per level |
-| port skew | 0.0588 ns at each level | bank 0.037 ns, sequencer 0.016 ns, top 0.0706 ns at SS (3 of 193 over, pending) | `signoff run` per level |
-| port-register clocks, partitions against the top | within 60 ps (own check) | means within 25 ps at SS and 19 ps at FF | `scripts/flat_sta.tcl` |
-| flat timing | met in both modes at SS and FF | func SS setup +0.009 ns, func FF hold +0.001 ns | `scripts/flat_sta.tcl` |
-| utilization | bank 53%, sequencer 54% (sizing target) | bank 54.5%, sequencer 56.1% with the hold buffers of the 15 ps ECO margin | `signoff run` |
+| port skew | 0.0588 ns at each level | bank 0.0367 ns, sequencer 0.0160 ns, top 0.0300 ns | `signoff run` per level |
+| port-register clocks, partitions against the top | within 60 ps (own check) | means within 45 ps at SS and 30 ps at FF (the top later than the partitions) | `scripts/flat_sta.tcl` |
+| flat timing | met in both modes at SS and FF | FAIL: func SS setup -0.029 ns (spine into bank 1), func SS hold -0.005 ns and FF hold -0.006 ns (`pw2_valid` into `u_aon.clk_on_q[2]`), shift met (pending) | `scripts/flat_sta.tcl` |
+| clock-buffer and pin slew | 0.32 ns (Liberty) | partitions met; top one pin at 0.3339 ns at SS (pending) | `signoff run` per level |
+| utilization | bank 53%, sequencer 54% (sizing target) | bank 54.5%, sequencer 56.1% with the hold buffers of the 15 ps ECO margin; top 73.4% with the partitions | `signoff run` |
 | top channels | plain channels at most 12 um | 10.10 um channels, gaps 11.05 and 10.97 um beside the sequencer, no global-route overflow | `make floorplan LEVEL=rsq_top` |
-| IR drop | partition 1.5%, top 1.0%, sum 2.5% | bank 0.67%, sequencer 0.69%, top 0.77% (worst net); top plus worst partition 1.46% (VDD) | `signoff run` per level, `scripts/ir_split.py` |
-| idle power | at most 15% of full load | 3.0% (1.34 mW against 44.99 mW, final netlists with parasitics) | `scripts/idle_power.py` |
-| SLVT share | at most 35% per level | bank 2.0%, sequencer 4.6%, top 2.2% of final cells | `scripts/vt_share.tcl` |
+| IR drop | partition 1.5%, top 1.0%, sum 2.5% | bank 0.64%, sequencer 0.69%, top 0.77% (VDD); top plus worst partition 1.46% (VDD) | `signoff run` per level, `scripts/ir_split.py` |
+| idle power | at most 15% of full load | 3.3% (1.53 mW against 45.77 mW, final netlists with parasitics); respin 3.3% | `scripts/idle_power.py` |
+| SLVT share | at most 35% per level | bank 2.0%, sequencer 4.6%, top 2.3% of final cells | `scripts/vt_share.tcl` |
 | spare cells | 2% of cell area, a group in every 25 um square | bank 3.16%, sequencer 3.17% of placed cell area | `scripts/check_floorplan.tcl` |
 | change A / change B (respin) | at most 30 spare cells each | A 29 (3 flops, 26 gates), B 14 (1 flop, 7 gates, 6 delay inverters) on the routed base bank, no instance added, removed, moved or resized | `make respin` |
-| scan | full scan, chains shift whole | bank 2 chains (3,430 flops), sequencer 8 chains (5,173), top 8 chains through the partitions, on the final databases of both revisions | `scripts/scan_shift.tcl` |
+| scan | full scan, chains shift whole | bank 2 chains (3,430 flops), sequencer 8 chains (5,173), top 8 chains (2,328 of its own, through the partitions in 2,718 cycles) on the final databases; every chain of the respin shifts whole at all three levels | `scripts/scan_shift.tcl` |
 | layers | partitions M1 to M6, top M1 to M7 | as set in the flow | `flow/common.tcl` |
 
 ## Status
 
-One `make signoff` on a clean checkout rebuilt every level and passed every own check. The
-bank and the sequencer pass their sign-off runs (SIGNOFF PASS). The top passes 28 groups,
-slack, electrical, DRC, LVS, IR and levels among them, and is SIGNOFF OPEN on port skew
-alone: three of its 193 port registers (`u_regs.chains_done` on the bottom strip) arrive up
-to 0.0706 ns from the mean at SS, over 0.0588 ns, after four attempts (`signoff/pending`).
-The block is therefore not signed off. The respin (changes A and B in the bank's metal)
-passes sign-off at the bank and the sequencer and is OPEN at the top on the same port
-skew. Its bank build, the sequencer's and the top's copies, the views of both revisions and
-the spare maps were built in the clean build folder (runs/2026-12-23-respin.rst).
-A second `make signoff` on the same build folder (commit 64d291b, no stage rebuilt) judged
-both revisions in one invocation and ended `make signoff: FAIL: signoff-rsq_top
-respin_signoff`, the top's SIGNOFF OPEN being its only miss. No release has been made,
-because `signoff run --release` admits nothing open.
+The block is not signed off. One `make signoff` on a clean checkout rebuilt every level.
+The bank and the sequencer pass their sign-off runs (SIGNOFF PASS), and `signoff run
+--release` passed at both on the same databases. The top's port skew, open after four
+attempts on the earlier build, now passes (0.0300 ns against 0.0588 ns), because the ECO
+stage feeds the branches of late port registers again on the routed extraction. That
+change costs the top three small misses, and the top is SIGNOFF FAIL on them:
+
+- setup -0.0163 ns at SS on two spine paths into bank 1, because the new feeds load the
+  delay chain behind the clk port and the top's tree lands 24 ps later against the
+  partition feeds,
+- hold -0.0031 ns at FF on one APB input (`apb_pwdata[0]`), which the ECO stage's own
+  extraction read at +0.015 ns,
+- one pin at 0.3339 ns of slew at SS (limit 0.32 ns), the input of the ECO stage's buffer
+  at bank 2's `scan_in[1]`.
+
+Since that run the ECO stage gives each tapped net one BUFx12f, shared by every branch fed
+from it, and taps no net behind a BUFx4 (commit fcfd6ec). On the same routed top, an
+ECO trial with `THREADS=5` judged by `signoff run --only slack,clocks,electrical` then read
+setup +0.0036 ns at SS with port skew passing, and the hold and slew misses unchanged
+(-0.0029 ns, 0.3336 ns). No full `make signoff` has been run on that change. The hold and
+slew misses stand in `signoff/pending` with their causes. Of the own checks, flat timing fails on
+the same late tree (func SS setup -0.029 ns, hold -0.005 ns at SS and -0.006 ns at FF on
+`pw2_valid`), and scan shift, the four-state runs, the floorplan check, the SLVT share and
+the IR split pass. The respin bank (changes A and B in metal) and the respin sequencer pass their sign-off
+runs, and the top's respin, which keeps the base database, fails on the same misses. On
+the respin, scan shift, the four-state run and the SLVT share pass, and flat timing and
+idle power give the base's figures (flat timing fails, func SS setup -0.029 ns and hold -0.005 ns; idle power 3.3%). `make signoff` ended `make signoff: FAIL: signoff-rsq_top flat_sta respin_signoff flat_sta_respin` after 8,305 s. No release has been made,
+since the top is not signed off and the release runs of the top and the respin did not fit
+in this pass.
 
 ## RTL freeze
 
@@ -74,24 +91,27 @@ partition's clk pin, at the end of an ungated feed (doc/plan.rst, wake budget).
 
 | level | cells, synthesized | cell area, final (um2) | die (um) | core (um) | utilization |
 |---|---|---|---|---|---|
-| rsq_bank | 15,842 | 3,123 | 87.21 x 95.04 | 85.05 x 92.88 | 54.5% (target 53%) |
+| rsq_bank | 15,842 | 3,124 | 87.21 x 95.04 | 85.05 x 92.88 | 54.5% (target 53%) |
 | rsq_seq | 17,959 | 4,217 | 87.26 x 95.04 | 85.10 x 92.88 | 56.1% (target 54%) |
-| rsq_top | 7,013 | 2,029 | 291.71 x 208.17 | 289.55 x 206.01 | 73.2% with the partitions |
+| rsq_top | 7,013 | 2,139 | 291.71 x 208.17 | 289.55 x 206.01 | 73.4% with the partitions |
 
 Cell area and utilization are the sign-off command's figures.
 
 Known open items:
 
-- Top port skew: three port registers (`u_regs.chains_done` on the bottom strip's
-  leaves) up to 0.0706 ns from the mean at SS and 0.0634 ns at TT (limit 0.0588 ns),
-  after four attempts (`signoff/pending`, runs/2026-12-23-top-eco.rst). The top and its
-  respin are SIGNOFF OPEN on this item alone.
+- The top's hold and slew misses above, and the setup miss of the recorded run, which the
+  shared feed buffers remove on the trial (runs/2026-12-24-clean-build.rst). The tree
+  stage still leaves the chain ends out of its port-register balancing, so the ECO stage
+  alone brings them to the mean.
 - The ECO stage's retry after DRT-1231 (destroy the named pin's net and route again) was
   exercised only on a small database built for it, since the clean build raised no
   DRT-1231.
-- The respins of the sequencer and the top have no `[frozen]` table, because their
+- The respins of the sequencer and the top keep their `[frozen]` tables, but their
   databases equal their bases byte for byte and the sign-off command refuses a frozen
-  start that is the final layout itself. `make respin_levels` compares the files instead.
+  start that is the final layout itself, so the frozen check and its four placement goals
+  stand in `signoff/pending` under rows whose reasons begin with `tool:`. `make
+  respin_levels` compares the files in their place. The runs of `make signoff` recorded
+  here judged these two levels on configurations without the frozen tables.
 - Change B delays `eco_out[0]` through six spare inverters for hold at the top's status
   register, which leaves 0.059 ns of setup through the change at the bank's output
   budget.
@@ -115,9 +135,10 @@ Known open items:
   (zeros, ones, two seeds) rather than X, since gate-level X pessimism at reconvergent
   decode otherwise reports unknowns that cannot occur. The RTL run is fully four-state.
 - The comparison of the hand-off views with the sign-off runs was made on the second
-  pass and not repeated on the clean build. Flat timing, idle power and the four-state
-  run were not run on the respin (runs/2026-12-23-respin.rst).
-- Release 1.0 is not made, because the top is SIGNOFF OPEN.
+  pass and not repeated on either clean build. `make signoff` does not call `make
+  views`, which ran beside it on this build's databases (runs/2026-12-24-clean-build.rst).
+- Release 1.0 is not made. The top is not signed off, and the release runs of the top and
+  of the respin levels were not made on this build.
 
 ## Building and testing
 
@@ -132,7 +153,7 @@ through placement, `signoff run --early` on every level and the floorplan check.
 | `make sim` | all testbench runs on the RTL (Verilator), with the workload's throughput |
 | `make model` | the two Murphi models (needs the Debian package `rumur`); not in CI |
 | `make place LEVEL=rsq_bank` | one level up to a stage: `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish`, `abstract` |
-| `make signoff` | every level to GDS, then `signoff run` at each level and the project's own checks; not in CI |
+| `make signoff` | every level to GDS, then `signoff run` at each level and the project's own checks, then the respin of every level with its sign-off runs, scan shift, four-state run, SLVT share, flat timing and idle power; not in CI |
 | `make respin` | the metal-only respin of the bank: change A and then change B on the routed base bank, their timing, GDS, SPEF, views and scan shift, in `build/respin/rsq_bank/`; `RESPIN_BASE=DIR` takes the base from another folder |
 | `make respin_levels` | `make respin`, then the sequencer's respin (a copy of its base) and the top's (its base database finished again on the respin partitions), with scan shift at each level; `RESPIN_SEQ_BASE` and `RESPIN_TOP_BASE` name other bases |
 | `make respin_signoff` | `make respin_levels`, then `signoff run signoff/LEVEL_respin.toml` at each level; also the last step of `make signoff` |

@@ -52,9 +52,25 @@ row says `signoff`.
 | respin, change B with six delay inverters (a33bdfc) | rsq_bank_respin | SIGNOFF PASS | +0.0087 | 0 | +0.0051 | | 0 | 3123 | |
 | respin on the clean build, no frozen table | rsq_top_respin | SIGNOFF OPEN (port skew, as the base) | +0.0305 | 0 | +0.0009 | | 0 | 2029 | |
 | second make signoff, 64d291b, same build folder, THREADS=6 | all, both revisions | bank, sequencer and their respins SIGNOFF PASS; top and its respin SIGNOFF OPEN (port skew); every own check PASS | | | | | | | |
+| clean make signoff on a new machine, ba9d264, THREADS=6 | rsq_bank | routed, ECO, GDS | +0.030 | 0 | +0.006 | 0 | 0 | 3124 | 54.5% |
+| clean, signoff --record, and --release in a run of its own | rsq_bank | SIGNOFF PASS | +0.0324 | 0 | +0.0057 | | 0 | 3124 | 54.5% |
+| clean make signoff on a new machine | rsq_seq | routed, ECO, GDS | +0.028 | 0 | +0.012 | 0 | 0 | 4217 | 56.1% |
+| clean, signoff --record, and --release in a run of its own | rsq_seq | SIGNOFF PASS | +0.0284 | 0 | +0.0117 | | 0 | 4217 | 56.1% |
+| clean make signoff on a new machine, TOP_THREADS=10 | rsq_top | routed | -0.008 | -0.008 | -0.152 | 0 | | | |
+| clean, ECO at ba9d264 | rsq_top | stopped in the ECO stage (no place clear of the partitions for a repeater) | | | | | | | |
+| ECO trials on the clean route, channel-path repeaters and fed branches | rsq_top | stopped in the second round (DRT-0222, then signal 11, then unrouted nets) | +0.006 | 0 | +0.004 | | | | |
+| make signoff at e24b394, stopped in the ECO's third round | rsq_top | second round: port registers -35.2 to +31.1 ps | -0.018 | -0.023 | +0.001 | | | | |
+| clean make signoff, d175c13 | rsq_top | routed, ECO, GDS | -0.016 | -0.018 | +0.015 | 0 | 0 | 2139 | 73.4% |
+| clean, signoff --record | rsq_top | SIGNOFF FAIL (slack, electrical; port skew 0.0300 ns passes) | -0.0163 | | -0.0031 | | 0 | 2139 | 73.4% |
+| respin on the clean build, d175c13 | rsq_bank_respin | SIGNOFF PASS | +0.0322 | 0 | +0.0056 | | 0 | 3124 | 54.5% |
+| respin on the clean build, no frozen table | rsq_seq_respin | SIGNOFF PASS | +0.0284 | 0 | +0.0117 | | 0 | 4217 | 56.1% |
+| respin on the clean build, frozen table and tool: rows (fcfd6ec's configuration) | rsq_seq_respin | SIGNOFF OPEN (frozen, goals) | +0.0284 | | +0.0117 | | 0 | 4217 | |
+| respin on the clean build, no frozen table | rsq_top_respin | SIGNOFF FAIL (slack, electrical, as the base) | -0.0162 | | -0.0031 | | 0 | 2139 | 73.4% |
+| top ECO trial of fcfd6ec on the clean route, THREADS=5 | rsq_top | signoff --only slack,clocks,electrical: setup met, port skew passes, hold and one slew open | +0.0036 | 0 | -0.0029 | | | | |
 
 Records, newest first:
 
+- [2026-12-24-clean-build.rst](2026-12-24-clean-build.rst): a clean `make signoff` on a new machine, the top's clock repeaters on channel paths and the feeds that close its port skew
 - [2026-12-23-closure-clean.rst](2026-12-23-closure-clean.rst): one clean `make signoff`, every level and every own check, with the figures of the README
 - [2026-12-23-top-eco.rst](2026-12-23-top-eco.rst): the top's ECO stage with clock repeaters, a second hold round and the DRT-1231 retry
 - [2026-12-23-respin.rst](2026-12-23-respin.rst): changes A and B on the routed bank, the bench through the ports, the respin of every level and its sign-off

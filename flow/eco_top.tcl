@@ -88,7 +88,7 @@ proc repair_design {args} {
     if {$worst <= 250.0} {
       continue
     }
-    repeat_clock_loads $inst $far
+    repeat_loads $output $far
     incr repeated
   }
   puts "eco: $repeated clock nets with loads over 250 ps repeated"
@@ -167,12 +167,14 @@ proc path_point {path distance} {
   return [lrange $path end-1 end]
 }
 
-# Loads whose halfway points lie within 25 um of each other share a repeater.
-proc repeat_clock_loads {driver loads} {
+# Loads whose halfway points lie within 25 um of each other share a repeater. A clock net's
+# repeater keeps the clock names and type; a signal net's takes a signal net.
+proc repeat_loads {output loads} {
   set block [ord::get_db_block]
-  set net [[$driver findITerm Y] getNet]
+  set net [$output getNet]
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
   set boxes [partition_boxes]
-  lassign [pin_xy [$driver findITerm Y]] driver_x driver_y
+  lassign [pin_xy $output] driver_x driver_y
   set groups {}
   foreach iterm $loads {
     lassign [pin_xy $iterm] pin_x pin_y
@@ -198,9 +200,12 @@ proc repeat_clock_loads {driver loads} {
   set count 0
   foreach group $groups {
     lassign $group point_x point_y members
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_repeat_${name}_$count]
-    set far_net [odb::dbNet_create $block clknet_repeat_${name}_$count]
-    $far_net setSigType CLOCK
+    set prefix [expr {$clock ? "clkbuf_repeat" : "repeat"}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${prefix}_${name}_$count]
+    set far_net [odb::dbNet_create $block [expr {$clock ? "clknet_repeat" : "repeat_net"}]_${name}_$count]
+    if {$clock} {
+      $far_net setSigType CLOCK
+    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $far_net
     foreach iterm $members {
@@ -213,6 +218,56 @@ proc repeat_clock_loads {driver loads} {
     puts [format "eco: %d loads of %s behind a repeater at (%.1f, %.1f)" [llength $members] [$net getName] \
       [expr {$point_x / 1000.0}] [expr {$point_y / 1000.0}]]
   }
+}
+
+# SLEW ON ROUTED WIRES
+# Repair buffers a net on its estimated wire, and the routed one can be longer: on the clean
+# build the wire from scan_in[5]'s port buffer (a BUFx12f) round bank 2 to its scan_in[1] pin
+# buffer read 0.334 ns at the slow corner against 0.32, and no later round repaired it. In a
+# later round each input pin over the limit on the extraction has its load moved behind a
+# repeater halfway along its driver's channel path. The pins come from the round's electrical
+# report, and a line of its slew part that does not parse stops the stage.
+proc slew_miss_pins {report} {
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set pins {}
+  set part ""
+  foreach line $lines {
+    if {[regexp {^max (slew|capacitance)$} $line -> part]} {
+      continue
+    }
+    if {$part ne "slew" || [string trim $line] eq "" || [regexp {^(Pin\s|-+$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $line -> pin]} {
+      error "eco: $report: unread line in the slew part: $line"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc repeat_slew_misses {report} {
+  set block [ord::get_db_block]
+  set loads [dict create]
+  foreach pin [slew_miss_pins $report] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $split-1]]
+    if {$split < 0 || $inst eq "NULL" || [set iterm [$inst findITerm [string range $pin $split+1 end]]] eq "NULL"} {
+      error "eco: the slew report names $pin, which is no instance pin of the database"
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {![$iterm isInputSignal] || $driver eq ""} {
+      puts "eco: $pin is no input driven by a cell, and keeps its slew"
+      continue
+    }
+    dict lappend loads $driver $iterm
+  }
+  dict for {driver members} $loads {
+    repeat_loads $driver $members
+  }
+  return [dict size $loads]
 }
 
 # PORT REGISTERS
@@ -474,104 +529,160 @@ proc detailed_route {args} {
   }
 }
 
-source flow/eco.tcl
-
 # LATER ROUNDS
 # The first round times its repeaters and hold buffers on estimates, and a trial with repeaters
 # alone ended 4 ps short of hold after routing. The routed result is extracted again, and late
 # port registers are fed again and routed in a round of their own, since a hold repair that took
-# the fed branches unrouted cost 24 ps of setup on the clean build. Later rounds repair setup and
-# hold under the margin on each extraction and route in place, until both are met.
-for {set round 2} {$round <= 5} {incr round} {
-  set previous [lindex {- - first second third fourth} $round]
-  set env(EXTRACT_ODB) $build_dir/8_eco.odb
-  set env(EXTRACT_SPEF) $build_dir/8_eco_$previous.spef
-  exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl > $build_dir/8_eco_${previous}_extract.log 2>@1
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/8_eco_$previous.spef
-  }
-  lassign [timing_summary "$previous round"] wns tns hold
-  set arrivals [dict values [port_register_arrivals]]
-  set mean [register_mean]
-  puts [format "eco: port registers from %.1f to %.1f ps about the mean of all registers" \
-    [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
-  report_check_types -max_slew -max_capacitance -violators > $build_dir/8_eco_${previous}_electrical.rpt
-  puts "eco: [sta::max_slew_violation_count] slew misses after the $previous round"
-
-  set masters_before [dict create]
-  set places_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-    dict set places_before [$inst getName] [placement_of $inst]
-  }
-  set pins_before [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set pins_before [$net getName] [pins_of $net]
+# the fed branches unrouted cost 24 ps of setup on the clean build. Later rounds mend slew on the
+# routed wires and repair setup and hold under the margin on each extraction, and route in place,
+# until all are met.
+#
+# Each later round runs in a session of its own, which reads the extraction before the SDC. The
+# SDC's port delays count from the register nearest the mean clock arrival, and that register
+# is chosen when the SDC is read: in the first round's session, before any parasitics. On the
+# clean build the flow so read +15 ps of hold on apb_pwdata[0] where the sign-off read -3.1 ps.
+# On the same database with the SPEF read first, the flow read -3.1 ps with the fast corner
+# alone and -4.5 ps with both corners loaded.
+if {![info exists ::env(ECO_ROUND)]} {
+  source flow/eco.tcl
+  file delete {*}[glob -nocomplain $build_dir/8_eco_round*.status]
+  for {set round 2} {$round <= 5} {incr round} {
+    exec env ECO_ROUND=$round openroad -exit -no_init -threads $::env(THREADS) flow/eco_top.tcl >@ stdout 2>@ stderr
+    set file [open $build_dir/8_eco_round$round.status]
+    set status [string trim [read $file]]
+    close $file
+    if {$status ne "changed"} {
+      break
     }
   }
-  set late [expr {$round == 2 ? [dict size [late_port_registers]] : 0}]
-  if {$late == 0 && $wns >= 0 && $hold >= 1e-3 * $hold_margin} {
-    puts "eco: the $previous round meets setup and hold and has no late port registers, so round $round changes nothing"
-    break
-  }
-  if {$round == 5} {
-    puts "eco: the fourth round leaves setup WNS [format %.3f $wns] ns and hold WNS [format %.3f $hold] ns"
-    break
-  }
-
-  remove_fillers
-  global_route -start_incremental
-  if {$late > 0} {
-    refeed_late_registers
-  } else {
-    if {$wns < 0} {
-      repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-    }
-    unset_dont_use {HB*_ASAP7_75t_L}
-    repair_timing -hold -hold_margin $hold_margin
-    set_dont_use {HB*_ASAP7_75t_L}
-  }
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  set touched 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [pins_of $net]}]
-    foreach iterm [$net getITerms] {
-      set name [[$iterm getInst] getName]
-      if {![dict exists $places_before $name] || [dict get $places_before $name] ne [placement_of [$iterm getInst]]} {
-        set changed 1
-      }
-    }
-    if {$changed && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched $changed
-  }
-  global_route -end_incremental
-  puts "eco: $touched nets routed again in round $round"
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build_dir/8_eco_round${round}_drc.rpt
-  filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-  global_connect
-  check_placement -verbose
-  set file [open $build_dir/8_eco_round${round}_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  if {$violations > 0 || ![design_is_routed]} {
-    error "round $round leaves $violations routing violations or unrouted nets; see 8_eco_round${round}_drc.rpt"
-  }
-  save_checkpoint 8_eco
+  return
 }
+
+source flow/common.tcl
+source flow/corners.tcl
+source flow/clock_leaves.tcl
+set round $::env(ECO_ROUND)
+set previous [lindex {- - first second third fourth} $round]
+load_stage 8_eco
+set block [ord::get_db_block]
+# The first round's cell choices and hold margin (flow/eco.tcl).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set hold_margin 15
+
+proc placement_of {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc pins_of {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
+proc write_round_status {round status} {
+  global build_dir
+  set file [open $build_dir/8_eco_round$round.status w]
+  puts $file $status
+  close $file
+}
+
+set env(EXTRACT_ODB) $build_dir/8_eco.odb
+set env(EXTRACT_SPEF) $build_dir/8_eco_$previous.spef
+exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl > $build_dir/8_eco_${previous}_extract.log 2>@1
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/8_eco_$previous.spef
+}
+read_built_sdc
+foreach clock {clk pclk} {
+  puts "eco: port delays of $clock count from [get_full_name [lindex [at_mean_arrival $clock] end]]"
+}
+lassign [timing_summary "$previous round"] wns tns hold
+set arrivals [dict values [port_register_arrivals]]
+set mean [register_mean]
+puts [format "eco: port registers from %.1f to %.1f ps about the mean of all registers" \
+  [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+set electrical $build_dir/8_eco_${previous}_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $electrical
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: $slew_misses slew misses after the $previous round"
+
+set masters_before [dict create]
+set places_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set places_before [$inst getName] [placement_of $inst]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [pins_of $net]
+  }
+}
+set late [expr {$round == 2 ? [dict size [late_port_registers]] : 0}]
+if {$late == 0 && $wns >= 0 && $hold >= 1e-3 * $hold_margin && $slew_misses == 0} {
+  puts "eco: the $previous round meets setup, hold and slew and has no late port registers, so round $round changes nothing"
+  write_round_status $round met
+  return
+}
+if {$round == 5} {
+  puts "eco: the fourth round leaves setup WNS [format %.3f $wns] ns, hold WNS [format %.3f $hold] ns and $slew_misses slew misses"
+  write_round_status $round unmet
+  return
+}
+
+remove_fillers
+global_route -start_incremental
+if {$late > 0} {
+  refeed_late_registers
+} else {
+  if {$slew_misses > 0} {
+    puts "eco: [repeat_slew_misses $electrical] nets with slew misses repeated"
+  }
+  if {$wns < 0} {
+    repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  }
+  unset_dont_use {HB*_ASAP7_75t_L}
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use {HB*_ASAP7_75t_L}
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [pins_of $net]}]
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne [placement_of [$iterm getInst]]} {
+      set changed 1
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched $changed
+}
+global_route -end_incremental
+puts "eco: $touched nets routed again in round $round"
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build_dir/8_eco_round${round}_drc.rpt
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+global_connect
+check_placement -verbose
+set file [open $build_dir/8_eco_round${round}_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+if {$violations > 0 || ![design_is_routed]} {
+  error "round $round leaves $violations routing violations or unrouted nets; see 8_eco_round${round}_drc.rpt"
+}
+save_checkpoint 8_eco
+write_round_status $round changed

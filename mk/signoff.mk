@@ -48,7 +48,8 @@ ir_split:
 # verdict. Each level's scan run reads the database that its sign-off configuration names as odb.
 # SIGNOFF OPEN exits 0, but only SIGNOFF PASS is signed off, so each run's verdict line decides.
 # The respin follows the base: its build with its scan runs, the sign-off command at each level,
-# and on its final netlists the Vt share, the four-state run, flat timing and idle power.
+# and on its final netlists the Vt share, the four-state run, flat timing and idle power. The
+# hand-off views of each revision follow its checks, and are timed against its sign-off runs.
 SIGNOFF_FLAGS ?= --record
 # The top's build runs mostly alone once the partitions' sign-off runs end, so it may take more
 # threads than each partition; the stage keys do not depend on either count.
@@ -91,6 +92,8 @@ signoff:
 	  $(PYTHON) scripts/ir_split.py --signoff-out $(SIGNOFF_OUT) || { status=1; failed="$$failed ir_split"; }; \
 	  SIGNOFF_OUT=$(SIGNOFF_OUT) BUILD=$(BUILD) $(STA) -no_splash -exit scripts/flat_sta.tcl || { status=1; failed="$$failed flat_sta"; }; \
 	  $(MAKE) --no-print-directory idle_power || { status=1; failed="$$failed idle_power"; }; \
+	  $(MAKE) --no-print-directory views || { status=1; failed="$$failed views"; }; \
+	  $(MAKE) --no-print-directory views_sta || { status=1; failed="$$failed views_sta"; }; \
 	  $(MAKE) --no-print-directory respin_signoff || { status=1; failed="$$failed respin_signoff"; }; \
 	  for level in $(PARTITIONS) rsq_top; do \
 	    tclsh scripts/vt_share.tcl $(SIGNOFF_OUT)/$${level}_respin/layout/final.v $$level || { status=1; failed="$$failed vt_share-$${level}_respin"; }; \
@@ -99,5 +102,7 @@ signoff:
 	  SIGNOFF_OUT=$(SIGNOFF_OUT) BUILD=$(BUILD) FLAT_REVISION=respin FLAT_OUT=$(BUILD)/flat_sta_respin $(STA) -no_splash -exit scripts/flat_sta.tcl \
 	    || { status=1; failed="$$failed flat_sta_respin"; }; \
 	  $(MAKE) --no-print-directory idle_power $(RESPIN_POWER_VARS) || { status=1; failed="$$failed idle_power_respin"; }; \
+	  $(MAKE) --no-print-directory views REVISION=respin || { status=1; failed="$$failed views_respin"; }; \
+	  $(MAKE) --no-print-directory views_sta REVISION=respin || { status=1; failed="$$failed views_sta_respin"; }; \
 	  if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL:$$failed"; fi; \
 	  exit $$status

@@ -543,6 +543,117 @@ proc detailed_route {args} {
 # clean build the flow so read +15 ps of hold on apb_pwdata[0] where the sign-off read -3.1 ps.
 # On the same database with the SPEF read first, the flow read -3.1 ps with the fast corner
 # alone and -4.5 ps with both corners loaded.
+# A round's session ends in its status file: changed (saved, another round follows), met or
+# unmet (nothing saved, the rounds end).
+proc later_round {round} {
+  global build_dir env
+  set previous [lindex {- - first second third fourth} $round]
+  set block [ord::get_db_block]
+  # The first round's hold margin (flow/eco.tcl).
+  set hold_margin 15
+
+  set env(EXTRACT_ODB) $build_dir/8_eco.odb
+  set env(EXTRACT_SPEF) $build_dir/8_eco_$previous.spef
+  exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl > $build_dir/8_eco_${previous}_extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/8_eco_$previous.spef
+  }
+  read_built_sdc
+  foreach clock {clk pclk} {
+    puts "eco: port delays of $clock count from [get_full_name [lindex [at_mean_arrival $clock] end]]"
+  }
+  lassign [timing_summary "$previous round"] wns tns hold
+  set arrivals [dict values [port_register_arrivals]]
+  set mean [register_mean]
+  puts [format "eco: port registers from %.1f to %.1f ps about the mean of all registers" \
+    [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+  set electrical $build_dir/8_eco_${previous}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $electrical
+  set slew_misses [sta::max_slew_violation_count]
+  puts "eco: $slew_misses slew misses after the $previous round"
+
+  set masters_before [dict create]
+  set places_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set places_before [$inst getName] [placement_of $inst]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set pins_before [$net getName] [pins_of $net]
+    }
+  }
+  set late [expr {$round == 2 ? [dict size [late_port_registers]] : 0}]
+  if {$late == 0 && $wns >= 0 && $hold >= 1e-3 * $hold_margin && $slew_misses == 0} {
+    puts "eco: the $previous round meets setup, hold and slew and has no late port registers, so round $round changes nothing"
+    return met
+  }
+  if {$round == 5} {
+    puts "eco: the fourth round leaves setup WNS [format %.3f $wns] ns, hold WNS [format %.3f $hold] ns and $slew_misses slew misses"
+    return unmet
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {$late > 0} {
+    refeed_late_registers
+  } else {
+    if {$slew_misses > 0} {
+      puts "eco: [repeat_slew_misses $electrical] nets with slew misses repeated"
+    }
+    if {$wns < 0} {
+      repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    }
+    unset_dont_use {HB*_ASAP7_75t_L}
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use {HB*_ASAP7_75t_L}
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [pins_of $net]}]
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {![dict exists $places_before $name] || [dict get $places_before $name] ne [placement_of [$iterm getInst]]} {
+        set changed 1
+      }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched $changed
+  }
+  global_route -end_incremental
+  puts "eco: $touched nets routed again in round $round"
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build_dir/8_eco_round${round}_drc.rpt
+  filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+  global_connect
+  check_placement -verbose
+  set file [open $build_dir/8_eco_round${round}_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  if {$violations > 0 || ![design_is_routed]} {
+    error "round $round leaves $violations routing violations or unrouted nets; see 8_eco_round${round}_drc.rpt"
+  }
+  save_checkpoint 8_eco
+  return changed
+}
+
 if {![info exists ::env(ECO_ROUND)]} {
   source flow/eco.tcl
   file delete {*}[glob -nocomplain $build_dir/8_eco_round*.status]
@@ -555,134 +666,21 @@ if {![info exists ::env(ECO_ROUND)]} {
       break
     }
   }
-  return
-}
-
-source flow/common.tcl
-source flow/corners.tcl
-source flow/clock_leaves.tcl
-set round $::env(ECO_ROUND)
-set previous [lindex {- - first second third fourth} $round]
-load_stage 8_eco
-set block [ord::get_db_block]
-# The first round's cell choices and hold margin (flow/eco.tcl).
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set hold_margin 15
-
-proc placement_of {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-proc pins_of {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-
-proc write_round_status {round status} {
-  global build_dir
-  set file [open $build_dir/8_eco_round$round.status w]
+} else {
+  source flow/common.tcl
+  source flow/corners.tcl
+  source flow/clock_leaves.tcl
+  load_stage 8_eco
+  # The first round's cell choices (flow/eco.tcl).
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  proc placement_of {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  proc pins_of {net} {
+    return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  set status [later_round $::env(ECO_ROUND)]
+  set file [open $build_dir/8_eco_round$::env(ECO_ROUND).status w]
   puts $file $status
   close $file
 }
-
-set env(EXTRACT_ODB) $build_dir/8_eco.odb
-set env(EXTRACT_SPEF) $build_dir/8_eco_$previous.spef
-exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl > $build_dir/8_eco_${previous}_extract.log 2>@1
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/8_eco_$previous.spef
-}
-read_built_sdc
-foreach clock {clk pclk} {
-  puts "eco: port delays of $clock count from [get_full_name [lindex [at_mean_arrival $clock] end]]"
-}
-lassign [timing_summary "$previous round"] wns tns hold
-set arrivals [dict values [port_register_arrivals]]
-set mean [register_mean]
-puts [format "eco: port registers from %.1f to %.1f ps about the mean of all registers" \
-  [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
-set electrical $build_dir/8_eco_${previous}_electrical.rpt
-report_check_types -max_slew -max_capacitance -violators > $electrical
-set slew_misses [sta::max_slew_violation_count]
-puts "eco: $slew_misses slew misses after the $previous round"
-
-set masters_before [dict create]
-set places_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-  dict set places_before [$inst getName] [placement_of $inst]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set pins_before [$net getName] [pins_of $net]
-  }
-}
-set late [expr {$round == 2 ? [dict size [late_port_registers]] : 0}]
-if {$late == 0 && $wns >= 0 && $hold >= 1e-3 * $hold_margin && $slew_misses == 0} {
-  puts "eco: the $previous round meets setup, hold and slew and has no late port registers, so round $round changes nothing"
-  write_round_status $round met
-  return
-}
-if {$round == 5} {
-  puts "eco: the fourth round leaves setup WNS [format %.3f $wns] ns, hold WNS [format %.3f $hold] ns and $slew_misses slew misses"
-  write_round_status $round unmet
-  return
-}
-
-remove_fillers
-global_route -start_incremental
-if {$late > 0} {
-  refeed_late_registers
-} else {
-  if {$slew_misses > 0} {
-    puts "eco: [repeat_slew_misses $electrical] nets with slew misses repeated"
-  }
-  if {$wns < 0} {
-    repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  }
-  unset_dont_use {HB*_ASAP7_75t_L}
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use {HB*_ASAP7_75t_L}
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [pins_of $net]}]
-  foreach iterm [$net getITerms] {
-    set name [[$iterm getInst] getName]
-    if {![dict exists $places_before $name] || [dict get $places_before $name] ne [placement_of [$iterm getInst]]} {
-      set changed 1
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched $changed
-}
-global_route -end_incremental
-puts "eco: $touched nets routed again in round $round"
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build_dir/8_eco_round${round}_drc.rpt
-filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-global_connect
-check_placement -verbose
-set file [open $build_dir/8_eco_round${round}_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-if {$violations > 0 || ![design_is_routed]} {
-  error "round $round leaves $violations routing violations or unrouted nets; see 8_eco_round${round}_drc.rpt"
-}
-save_checkpoint 8_eco
-write_round_status $round changed

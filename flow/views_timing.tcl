@@ -18,5 +18,11 @@ close $stream
 read_sdc $model_sdc
 
 # MODEL
+# Timing is brought up to date first. Written in a session that had not yet timed the design,
+# the bank's fast model put every clock-to-output arc 6.8 ps earlier than the abstract stage's
+# model, which the sign-off runs read (ctl_ready: 192.1 against 198.9 ps at the smallest load),
+# and the top's hold read from the views came out 6.5 ps under its sign-off figure. With the
+# update the model equals the abstract stage's.
+sta::worst_slack_cmd max
 write_timing_model -library_name ${level}_$view -cell_name $level $view_dir/${level}_$view.lib
 puts "views: $level $view timing model written"

@@ -9,15 +9,13 @@ of the bank partition (``u_bank0`` to ``u_bank3``) and the sequencer partition
 and crossbar, the drain, the APB registers, the always-on control and the root clock
 gates. The chip sees only the top's ports, its supply straps on M7 and its views.
 
-The block is not signed off yet. One ``make signoff`` on a clean checkout
-(``runs/2026-12-24-clean-build.rst``) gives SIGNOFF PASS at both partitions and SIGNOFF
-FAIL at the top, on three small misses that the ECO stage's port-skew fix brought in: setup
--0.0163 ns at SS on two spine paths into bank 1, hold -0.0031 ns at FF on one APB input and
-one pin 14 ps over the slew limit. The open items at the end list what is missing, and
-every figure below names the run or file it comes from. Figures that name the build of
-``runs/2026-12-23-closure-clean.rst`` were not measured again on the later build. The
-comparison of the views with the sign-off runs was made on the second pass
-(``runs/2026-12-23-second-pass.rst``) and has not been repeated on either clean build.
+The base is signed off. ``make signoff`` at fb112b0 (``runs/2026-12-24-top-signoff.rst``)
+gives SIGNOFF PASS at the bank, the sequencer and the top, and ``signoff run --release``
+passed at each in a run of its own. The respin bank is signed off as well; the respins of
+the sequencer and the top are SIGNOFF OPEN on the frozen check alone, which the sign-off
+command refuses for a database equal to its base. The open items at the end list what is
+missing, and every figure below names the run or file it comes from. Figures that name the
+build of ``runs/2026-12-23-closure-clean.rst`` were not measured again on the later builds.
 
 Hand-off views
 ==============
@@ -89,6 +87,38 @@ the finishing stage's only in the date line, and ``LEVEL.v`` is the finishing st
 netlist. Each level read in OpenSTA from its views alone (netlist, SPEF, written SDC and,
 for the top, the partition models) gives the functional-mode setup WNS at SS and hold WNS
 at FF of its sign-off run to the picosecond:
+
+``make views_sta`` (``scripts/views_sta.tcl``) now repeats that comparison at every corner, and
+``make signoff`` runs it on both revisions. On the signed-off databases it first found the
+views' partition models 6.8 ps early on every clock-to-output arc, because
+``write_timing_model`` ran before timing was brought up to date; with 2a60f07 the models
+equal the abstract stage's, and the views of both revisions time as sign-off did at every
+level and corner to 0.1 ps (``runs/2026-12-24-top-signoff.rst``). The top's signed-off base:
+
+.. list-table:: Functional mode from the views at fb112b0 with 2a60f07, against the sign-off run
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - corner
+     - setup, views (ns)
+     - setup, sign-off (ns)
+     - hold, views (ns)
+     - hold, sign-off (ns)
+   * - SS
+     - +0.0039
+     - +0.0039
+     - +0.0334
+     - +0.0334
+   * - TT
+     - +0.1964
+     - +0.1964
+     - +0.0214
+     - +0.0214
+   * - FF
+     - +0.2701
+     - +0.2701
+     - +0.0150
+     - +0.0150
 
 .. list-table:: Functional mode from the second-pass views, against the sign-off runs (``runs/signoff.csv``)
    :header-rows: 1
@@ -306,9 +336,8 @@ ports have 4.0 ns of external delay (5,965 ps left in the block). In the functio
 is not read. Each reset input has a bound of one core cycle to its synchronizer and no hold
 check.
 
-The top's sign-off run on the clean build of ``runs/2026-12-24-clean-build.rst`` meets
-every budget in the table but two. Setup reads -0.0163 ns at SS on two spine paths into
-bank 1, and hold reads -0.0031 ns at FF on ``apb_pwdata[0]`` (``runs/reports/rsq_top_signoff.txt``).
+The top's sign-off run at fb112b0 meets every budget in the table: setup +0.0039 ns at SS
+and hold +0.0150 ns at FF (``runs/reports/rsq_top_signoff.txt``).
 The wake terms and the ``pw<i>_data`` hold misses of the second pass are closed.
 
 Clocks
@@ -556,19 +585,16 @@ These items are open at the time of writing. Most come from the project's README
 ``signoff/pending``. The scan delay and the last two were found in the constraints and
 the views while these notes were written.
 
-- The block is not signed off. The top misses setup by 0.0163 ns at SS on two spine
-  paths into bank 1 and hold by 0.0031 ns at FF on ``apb_pwdata[0]``, and one pin (the
-  ECO stage's buffer at bank 2's ``scan_in[1]``) has 0.3339 ns of slew at SS against
-  0.32 ns. The setup miss comes from the port-skew fix, whose feeds load the delay chain
-  behind the ``clk`` pin (``signoff/pending``). On that build flat timing across the levels
-  fails on the same late tree (func SS setup -0.029 ns, hold -0.006 ns at FF), with the
-  port-register clock means of all levels within 45 ps. Shared feed buffers remove the
-  setup miss on a trial of the same routed top (``runs/2026-12-24-clean-build.rst``), which
-  no full sign-off run has judged yet.
+- Flat timing across the levels misses setup by 0.009 ns at SS on one spine path into
+  bank 1 (``u_spine.data_q[442]`` to ``u_bank1/u_receive.entry[0][58]``), which the top's
+  sign-off on the bank's Liberty view passes at +0.0039 ns; the top's port registers arrive
+  24 ps after the bank's, within the 60 ps allowance. Hold is met flat. A chip that times
+  the block flat should expect this path (``signoff/pending``).
 - The sequencer's and the top's respin databases equal their bases byte for byte, and the
   sign-off command refuses a frozen start that is the final layout itself. Their frozen
   checks stand in ``signoff/pending`` under ``tool:`` rows, and ``make respin_levels``
-  compares the files instead.
+  compares the files instead. Their ``--release`` runs fail on those rows, so release 1.0
+  is not made.
 - Change A's turn after eight losses cannot be reached from the ports, so the bench
   checks its effects at the ports only, and the loss counter's reset survives as a
   mutant.

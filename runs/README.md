@@ -67,9 +67,17 @@ row says `signoff`.
 | respin on the clean build, frozen table and tool: rows (fcfd6ec's configuration) | rsq_seq_respin | SIGNOFF OPEN (frozen, goals) | +0.0284 | | +0.0117 | | 0 | 4217 | |
 | respin on the clean build, no frozen table | rsq_top_respin | SIGNOFF FAIL (slack, electrical, as the base) | -0.0162 | | -0.0031 | | 0 | 2139 | 73.4% |
 | top ECO trial of fcfd6ec on the clean route, THREADS=5 | rsq_top | signoff --only slack,clocks,electrical: setup met, port skew passes, hold and one slew open | +0.0036 | 0 | -0.0029 | | | | |
+| clean build folder, top ECO at c570657, TOP_THREADS=10 | rsq_top | ECO, GDS (fourth round meets all; fifth round stopped on a Tcl return, fixed) | +0.004 | 0 | +0.015 | 0 | 0 | | |
+| same, signoff --record | rsq_top | SIGNOFF FAIL (only two pending rows that no longer match) | +0.0039 | 0 | +0.0150 | | 0 | 2106 | 73.3% |
+| make signoff at fb112b0, THREADS=6, TOP_THREADS=10 | rsq_bank, rsq_seq | SIGNOFF PASS (cached databases) | +0.0324, +0.0284 | 0 | +0.0057, +0.0117 | | 0 | 3124, 4217 | 54.5%, 56.1% |
+| same | rsq_top | routed, ECO, GDS | +0.004 | 0 | +0.015 | 0 | 0 | 2106 | 73.3% |
+| same, signoff --record, and --release in a run of its own | rsq_top | SIGNOFF PASS | +0.0039 | 0 | +0.0150 | | 0 | 2106 | 73.3% |
+| same, respin, and --release in a run of its own | rsq_bank_respin | SIGNOFF PASS | +0.0322 | 0 | +0.0056 | | 0 | 3124 | 54.5% |
+| same, respin | rsq_seq_respin, rsq_top_respin | SIGNOFF OPEN (frozen and goals refused by the sign-off command; top also levels); --release FAIL on them | +0.0284, +0.0040 | 0 | +0.0117, +0.0150 | | 0 | 4217, 2106 | |
 
 Records, newest first:
 
+- [2026-12-24-top-signoff.rst](2026-12-24-top-signoff.rst): the top signed off after its ECO rounds read the extraction before the SDC, the views timed against sign-off, and the release runs of all six levels
 - [2026-12-24-clean-build.rst](2026-12-24-clean-build.rst): a clean `make signoff` on a new machine, the top's clock repeaters on channel paths and the feeds that close its port skew
 - [2026-12-23-closure-clean.rst](2026-12-23-closure-clean.rst): one clean `make signoff`, every level and every own check, with the figures of the README
 - [2026-12-23-top-eco.rst](2026-12-23-top-eco.rst): the top's ECO stage with clock repeaters, a second hold round and the DRT-1231 retry
@@ -82,5 +90,3 @@ Records, newest first:
 - [2026-12-22-top-first-pass.rst](2026-12-22-top-first-pass.rst): the top to GDS and its first full sign-off run
 - [2026-12-22-seq-signoff.rst](2026-12-22-seq-signoff.rst): the sequencer to GDS and its first full sign-off run
 - [2026-12-22-bank-signoff.rst](2026-12-22-bank-signoff.rst): the bank to GDS, the ECO stage and its first passing sign-off
-
-Pictures of each level are in `pictures/`, and short report excerpts in `reports/`.

@@ -142,7 +142,12 @@ respin is. Nothing else is open at either.
 
 The runs/signoff.csv rows of rsq_top and rsq_top_respin come from two further
 ``signoff run ... --record`` runs on the same databases with their own ``--out`` folders,
-since the clean clone's copy of the file was reset before it was saved.
+since the clean clone's copy of the file was reset before it was saved. Their figures equal
+those of the ``make signoff`` run. The top's rerun ended SIGNOFF FAIL on its levels check
+alone: it read ``rel2_rsq_seq_respin/report.json``, the sequencer respin's release run (FAIL
+on its ``tool:`` rows), as the sequencer's newest report, because that run had ended after
+the ``make signoff`` run. The top's own release run, made before the respins' release runs,
+read the sequencer's passing report and passed.
 
 Own checks
 ----------

@@ -82,19 +82,19 @@ rsq_top,bench_idle_end_ns,5470
 rsq_top,bench_idle_start_ns,570
 rsq_top,bench_workload_end_ns,2922.9
 rsq_top,bench_workload_start_ns,221.3
-rsq_top,cell_area_um2,2138.61
+rsq_top,cell_area_um2,2105.73
 rsq_top,core_area_um2,59649.8
 rsq_top,die_area_um2,60724.9
 rsq_top,excepted_endpoints,416
 rsq_top,exceptions,21
-rsq_top,hold_slack_ns,-0.003127
+rsq_top,hold_slack_ns,0.015037
 rsq_top,max_delays_ns,1.176
 rsq_top,period_ns,1.176
-rsq_top,power_mw,156.427
-rsq_top,setup_slack_ns,-0.016298
+rsq_top,power_mw,156.255
+rsq_top,setup_slack_ns,0.003902
 rsq_top,synth_cells,7013
 rsq_top,timed_endpoints,12504
-rsq_top,wire_length_um,270149
+rsq_top,wire_length_um,269356
 rsq_top_respin,bench_beats_per_cycle,3.565
 rsq_top_respin,bench_cycles,2298
 rsq_top_respin,bench_idle_cycles,4166
@@ -102,16 +102,16 @@ rsq_top_respin,bench_idle_end_ns,5470
 rsq_top_respin,bench_idle_start_ns,570
 rsq_top_respin,bench_workload_end_ns,2922.9
 rsq_top_respin,bench_workload_start_ns,221.3
-rsq_top_respin,cell_area_um2,2138.61
+rsq_top_respin,cell_area_um2,2105.73
 rsq_top_respin,core_area_um2,59649.8
 rsq_top_respin,die_area_um2,60724.9
 rsq_top_respin,excepted_endpoints,416
 rsq_top_respin,exceptions,21
-rsq_top_respin,hold_slack_ns,-0.003127
+rsq_top_respin,hold_slack_ns,0.015037
 rsq_top_respin,max_delays_ns,1.176
 rsq_top_respin,period_ns,1.176
-rsq_top_respin,power_mw,156.436
-rsq_top_respin,setup_slack_ns,-0.016229
+rsq_top_respin,power_mw,156.263
+rsq_top_respin,setup_slack_ns,0.00397
 rsq_top_respin,synth_cells,7013
 rsq_top_respin,timed_endpoints,12512
-rsq_top_respin,wire_length_um,270149
+rsq_top_respin,wire_length_um,269356

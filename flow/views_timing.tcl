@@ -22,7 +22,12 @@ read_sdc $model_sdc
 # the bank's fast model put every clock-to-output arc 6.8 ps earlier than the abstract stage's
 # model, which the sign-off runs read (ctl_ready: 192.1 against 198.9 ps at the smallest load),
 # and the top's hold read from the views came out 6.5 ps under its sign-off figure. With the
-# update the model equals the abstract stage's.
+# update the model equals the abstract stage's (before its check arcs are derated below).
 sta::worst_slack_cmd max
 write_timing_model -library_name ${level}_$view -cell_name $level $view_dir/${level}_$view.lib
+# The setup and hold arcs take the level's own derates (flow/model_checks.tcl), which the
+# abstracts that the top's sign-off reads do not, so the partitions' views differ from those
+# abstracts in their setup and hold arcs alone.
+source flow/model_checks.tcl
+derate_model_checks $view_dir/${level}_$view.lib
 puts "views: $level $view timing model written"

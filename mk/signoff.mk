@@ -49,7 +49,8 @@ ir_split:
 # SIGNOFF OPEN exits 0, but only SIGNOFF PASS is signed off, so each run's verdict line decides.
 # The respin follows the base: its build with its scan runs, the sign-off command at each level,
 # and on its final netlists the Vt share, the four-state run, flat timing and idle power. The
-# hand-off views of each revision follow its checks, and are timed against its sign-off runs.
+# hand-off views of each revision follow its checks, and are timed against its sign-off runs;
+# their setup and hold arcs are compared with the derated margins of each level's own session.
 SIGNOFF_FLAGS ?= --record
 # The top's build runs mostly alone once the partitions' sign-off runs end, so it may take more
 # threads than each partition; the stage keys do not depend on either count.
@@ -94,6 +95,7 @@ signoff:
 	  $(MAKE) --no-print-directory idle_power || { status=1; failed="$$failed idle_power"; }; \
 	  $(MAKE) --no-print-directory views || { status=1; failed="$$failed views"; }; \
 	  $(MAKE) --no-print-directory views_sta || { status=1; failed="$$failed views_sta"; }; \
+	  $(MAKE) --no-print-directory model_margins || { status=1; failed="$$failed model_margins"; }; \
 	  $(MAKE) --no-print-directory respin_signoff || { status=1; failed="$$failed respin_signoff"; }; \
 	  for level in $(PARTITIONS) rsq_top; do \
 	    tclsh scripts/vt_share.tcl $(SIGNOFF_OUT)/$${level}_respin/layout/final.v $$level || { status=1; failed="$$failed vt_share-$${level}_respin"; }; \
@@ -104,5 +106,6 @@ signoff:
 	  $(MAKE) --no-print-directory idle_power $(RESPIN_POWER_VARS) || { status=1; failed="$$failed idle_power_respin"; }; \
 	  $(MAKE) --no-print-directory views REVISION=respin || { status=1; failed="$$failed views_respin"; }; \
 	  $(MAKE) --no-print-directory views_sta REVISION=respin || { status=1; failed="$$failed views_sta_respin"; }; \
+	  $(MAKE) --no-print-directory model_margins REVISION=respin || { status=1; failed="$$failed model_margins_respin"; }; \
 	  if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL:$$failed"; fi; \
 	  exit $$status

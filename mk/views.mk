@@ -25,14 +25,19 @@ views_sdc = $(or $(VIEWS_SDC_$(1)_$(2)),$(VIEWS_CONSTRAINTS)/$(1)_$(2).sdc)
 
 view_names = $(1).gds $(1).lef $(1).v $(1)_physical.v inputs.sha1 \
   $(foreach view,slow typical fast,$(1)_$(view).lib $(1)_$(view).spef $(1)_func_$(view).sdc $(1)_shift_$(view).sdc)
-views_scripts := flow/common.tcl flow/views_common.tcl flow/views_physical.tcl flow/views_sdc.tcl flow/views_timing.tcl
+views_scripts := flow/common.tcl flow/views_common.tcl flow/views_physical.tcl flow/views_sdc.tcl flow/views_timing.tcl flow/model_checks.tcl
 
-.PHONY: views spare_map views_sta
+.PHONY: views spare_map views_sta model_margins
 
 # The views of REVISION timed in OpenSTA against the sign-off runs of the same revision, in the
 # functional mode at each corner.
 views_sta:
 	VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) VIEWS_REVISION=$(REVISION) $(STA) -no_splash -exit scripts/views_sta.tcl
+
+# The setup and hold arcs of the views of REVISION against the margins that each level's session
+# gives with its SDC's derates and without them, at the slow and fast corners.
+model_margins:
+	VIEWS_DIR=$(VIEWS_DIR) $(STA) -no_splash -exit scripts/model_margins.tcl
 
 # The keys hash the final databases and GDS files, so they are worked out only when views or
 # spare_map is named on the command line. A target that needs the views runs $(MAKE) views.

@@ -8,6 +8,9 @@
 # the kit's sequential Liberty, in which a clock gate held by its test enable passes the rising
 # edge, and the kit's own file does not, so the views drop the gated registers from shift
 # timing (doc/integration.rst).
+# The partitions' views carry their own derates in their setup and hold arcs
+# (flow/model_checks.tcl), and the abstracts that the top's sign-off reads do not, so at the top
+# the comparison shows how far the sign-off's figures rest on those arcs.
 
 package require json
 

@@ -9,9 +9,10 @@ of the bank partition (``u_bank0`` to ``u_bank3``) and the sequencer partition
 and crossbar, the drain, the APB registers, the always-on control and the root clock
 gates. The chip sees only the top's ports, its supply straps on M7 and its views.
 
-The base is signed off. ``make signoff`` at fb112b0 (``runs/2026-12-24-top-signoff.rst``)
-gives SIGNOFF PASS at the bank, the sequencer and the top, and ``signoff run --release``
-passed at each in a run of its own. The respin bank is signed off as well; the respins of
+The base is signed off. ``make signoff`` at 55276e3 (``runs/2026-12-24-release.rst``), on
+the databases first signed off at fb112b0 (``runs/2026-12-24-top-signoff.rst``), gives
+SIGNOFF PASS at the bank, the sequencer and the top, and ``signoff run --release`` passed
+at each in a run of its own. The respin bank is signed off as well; the respins of
 the sequencer and the top are SIGNOFF OPEN on the frozen check alone, which the sign-off
 command refuses for a database equal to its base. The open items at the end list what is
 missing, and every figure below names the run or file it comes from. Figures that name the
@@ -93,7 +94,11 @@ at FF of its sign-off run to the picosecond:
 views' partition models 6.8 ps early on every clock-to-output arc, because
 ``write_timing_model`` ran before timing was brought up to date; with 2a60f07 the models
 equal the abstract stage's, and the views of both revisions time as sign-off did at every
-level and corner to 0.1 ps (``runs/2026-12-24-top-signoff.rst``). The top's signed-off base:
+level and corner to 0.1 ps (``runs/2026-12-24-top-signoff.rst``). From 55276e3 the views'
+setup and hold arcs carry each level's derates (see Timing models and corners), and the
+abstracts that the top's sign-off reads do not, so the top's views read setup -0.0116 /
++0.1844 / +0.2662 ns at SS / TT / FF where sign-off reads the figures below; hold still
+agrees (``runs/2026-12-24-release.rst``). The top's signed-off base, before that change:
 
 .. list-table:: Functional mode from the views at fb112b0 with 2a60f07, against the sign-off run
    :header-rows: 1
@@ -336,7 +341,7 @@ ports have 4.0 ns of external delay (5,965 ps left in the block). In the functio
 is not read. Each reset input has a bound of one core cycle to its synchronizer and no hold
 check.
 
-The top's sign-off run at fb112b0 meets every budget in the table: setup +0.0039 ns at SS
+The top's sign-off run at 55276e3 (the same database as at fb112b0) meets every budget in the table: setup +0.0039 ns at SS
 and hold +0.0150 ns at FF (``runs/reports/rsq_top_signoff.txt``).
 The wake terms and the ``pw<i>_data`` hold misses of the second pass are closed.
 
@@ -470,9 +475,20 @@ Timing models and corners
   derate of 10% (twice the 5% OCV of the cells). Every timing figure that rests on them,
   and so every arc of the partition models and the top model that passes a macro, is an
   estimate.
-- The top's model is built on the partition models, as the top's sign-off is. It does
-  not see the paths that cross a partition boundary inside the block in full, and flat
-  timing of the three levels reads worse than the top alone (see Open items).
+- The setup and hold arcs of every view carry the level's own on-chip variation (5% on
+  cells and nets, 10% on the macros). ``write_timing_model`` leaves every derate out of
+  what it writes; the delay arcs take the derate of the level above, which derates every
+  cell's delay arcs, but setup and hold arcs are checks, which that derate does not touch.
+  ``flow/views_timing.tcl`` therefore rewrites each check arc with the margin that the
+  level's own session gives with its derates (``flow/model_checks.tcl``). On the top's slow
+  view that added 9.3 to 47.9 ps (median 11.4 ps) to the setup arcs and 10.7 to 34.5 ps to
+  the hold arcs; ``presetn`` and ``rst_n`` keep the written values
+  (runs/2026-12-24-model-checks.rst). The chip should not derate the block's check arcs
+  again.
+- The top's model is built on the partitions' views, with their derated arcs. The top's
+  own sign-off is not: it reads the partitions' abstracts, whose check arcs lack the
+  partitions' derates, so it passes paths into the partitions that flat timing and the
+  views do not (see Open items).
 
 Supplies and IR drop
 ====================
@@ -585,16 +601,21 @@ These items are open at the time of writing. Most come from the project's README
 ``signoff/pending``. The scan delay and the last two were found in the constraints and
 the views while these notes were written.
 
-- Flat timing across the levels misses setup by 0.009 ns at SS on one spine path into
-  bank 1 (``u_spine.data_q[442]`` to ``u_bank1/u_receive.entry[0][58]``), which the top's
-  sign-off on the bank's Liberty view passes at +0.0039 ns; the top's port registers arrive
-  24 ps after the bank's, within the 60 ps allowance. Hold is met flat. A chip that times
-  the block flat should expect this path (``signoff/pending``).
+- The top was built and signed off on partition abstracts whose setup and hold arcs lack
+  the partitions' own derates (``write_timing_model`` leaves them out). Flat timing across
+  the levels misses setup by 0.009 ns at SS on one spine path into bank 1
+  (``u_spine.data_q[442]`` to ``u_bank1/u_receive.entry[0][58]``), and the top timed on
+  the views, whose partition arcs carry the derates, by 0.0116 ns; the top's sign-off
+  passes at +0.0039 ns. Hold is met flat and on the views. These paths lie inside the
+  block, and the top's Liberty view, written on the derated partition views, gives the
+  chip its ports' arcs with the derates. A top built again on derated abstracts stopped in
+  its ECO stage with 1,655 routing violations (``runs/2026-12-24-model-checks.rst``,
+  ``signoff/pending``).
 - The sequencer's and the top's respin databases equal their bases byte for byte, and the
   sign-off command refuses a frozen start that is the final layout itself. Their frozen
   checks stand in ``signoff/pending`` under ``tool:`` rows, and ``make respin_levels``
-  compares the files instead. Their ``--release`` runs fail on those rows, so release 1.0
-  is not made.
+  compares the files instead. Their ``--release`` runs fail on those rows; release 1.0 is
+  made with them open.
 - Change A's turn after eight losses cannot be reached from the ports, so the bench
   checks its effects at the ports only, and the loss counter's reset survives as a
   mutant.
@@ -613,5 +634,6 @@ the views while these notes were written.
   clock gates without that condition. Shift-mode timing of the views read with the
   stock libraries is therefore incomplete.
 - The views have not been judged by the sign-off command, which reads the flow's own
-  files. The GDS is copied as given, and its top cell is not checked against the
+  files. Their setup and hold arcs are those that ``write_timing_model`` writes, each moved
+  by the difference that the level's derates make in its own session. The GDS is copied as given, and its top cell is not checked against the
   level.

@@ -74,9 +74,16 @@ row says `signoff`.
 | same, signoff --record, and --release in a run of its own | rsq_top | SIGNOFF PASS | +0.0039 | 0 | +0.0150 | | 0 | 2106 | 73.3% |
 | same, respin, and --release in a run of its own | rsq_bank_respin | SIGNOFF PASS | +0.0322 | 0 | +0.0056 | | 0 | 3124 | 54.5% |
 | same, respin | rsq_seq_respin, rsq_top_respin | SIGNOFF OPEN (frozen and goals refused by the sign-off command; top also levels); --release FAIL on them | +0.0284, +0.0040 | 0 | +0.0117, +0.0150 | | 0 | 4217, 2106 | |
+| trial, top built again on abstracts with derated check arcs (0c211c1 plus the abstract-stage call), THREADS=10 | rsq_top | global route | -0.387 | -24.646 | -0.273 | 0 | | 1889 | 73.0% |
+| same | rsq_top | stopped in the ECO stage's first round (1,655 routing violations) | -0.202 | -2.157 | -0.163 | | 1655 | | |
+| make signoff at 0c211c1, THREADS=6, TOP_THREADS=10 | all, both revisions | as at fb112b0 (cached databases); flat_sta fails, views_sta passes; 6,343 s | | | | | | | |
+| make signoff at 55276e3 (views with derated check arcs), THREADS=6, TOP_THREADS=10 | all, both revisions | bank, sequencer, top and respin bank SIGNOFF PASS; sequencer and top respins OPEN (tool: rows); flat_sta and the top's views_sta fail, model_margins passes; 7,324 s | +0.0324, +0.0284, +0.0039 | 0 | +0.0057, +0.0117, +0.0150 | | 0 | | |
+| release runs at 55276e3, --release -j 4 or 5, each in its own folder | all six | bank, sequencer, top and respin bank SIGNOFF PASS; sequencer respin SIGNOFF FAIL (frozen, goals), top respin SIGNOFF FAIL (frozen, levels, goals) | | | | | | | |
 
 Records, newest first:
 
+- [2026-12-24-release.rst](2026-12-24-release.rst): release 1.0, the `make signoff` at 55276e3 and the `--release` runs of all six configurations
+- [2026-12-24-model-checks.rst](2026-12-24-model-checks.rst): the flat setup miss traced to views whose setup and hold arcs lack their level's derates, the derated views, and the trial top on derated abstracts
 - [2026-12-24-top-signoff.rst](2026-12-24-top-signoff.rst): the top signed off after its ECO rounds read the extraction before the SDC, the views timed against sign-off, and the release runs of all six levels
 - [2026-12-24-clean-build.rst](2026-12-24-clean-build.rst): a clean `make signoff` on a new machine, the top's clock repeaters on channel paths and the feeds that close its port skew
 - [2026-12-23-closure-clean.rst](2026-12-23-closure-clean.rst): one clean `make signoff`, every level and every own check, with the figures of the README

@@ -81,7 +81,7 @@ both revisions, and the floorplan check and the IR split on the base.
 
 ## Release 1.0
 
-Release 1.0 is the commit whose message begins "Release 1.0". Its figures come from
+Release 1.0 is commit 50053a2, whose message begins "Release 1.0". Its figures come from
 `make signoff THREADS=6 TOP_THREADS=10` in a clean clone of 55276e3 (7,324 s), then
 `signoff run signoff/NAME.toml --release` for each of the six configurations, each in a run
 of its own (runs/2026-12-24-release.rst). The release commit changes only records and

@@ -57,8 +57,9 @@ check_supplies
 
 # TIMING
 estimate_parasitics -placement
+# The margin is in the libraries' time unit, ps, like every other stage's.
 if {[info exists ::env(REPAIR_SETUP)] && $::env(REPAIR_SETUP)} {
-  repair_timing -setup -setup_margin 0.01
+  repair_timing -setup -setup_margin 10
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement

@@ -26,8 +26,11 @@ content_key = $(firstword $(shell (echo '$(1)'; cat $(sort $(wildcard $(2))) /de
 floorplan_script = flow/floorplan_$(patsubst rsq_%,%,$(1)).tcl
 pdn_script = $(if $(filter rsq_top,$(1)),flow/pdn_top.tcl,flow/pdn_partition.tcl)
 
+# Synthesis reads the sources that the level's design file lists, so its key takes those alone.
+design_sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
 define level_keys
-$(1)_synth_key := $$(call content_key,$(1),designs/$(1).json rtl/*.v flow/synth.tcl)
+$(1)_synth_key := $$(call content_key,$(1),designs/$(1).json $(call design_sources,$(1)) flow/synth.tcl)
 $(1)_floorplan_key := $$(call content_key,$$($(1)_synth_key) $(2),flow/common.tcl $(call floorplan_script,$(1)) $(if $(filter rsq_top,$(1)),flow/wake_terms.tcl))
 $(1)_scan_key := $$(call content_key,$$($(1)_floorplan_key) scan=$(SCAN),flow/common.tcl flow/scan.tcl)
 $(1)_pdn_key := $$(call content_key,$$($(1)_scan_key),flow/common.tcl $(call pdn_script,$(1)))

@@ -104,6 +104,8 @@ module rsq_bank #(
     wire [6:0]   active_row;
     wire [6:0]   active_last_row;
     wire         pass_busy_next;
+    wire [4:0]   writeback_valid;
+    wire [39:0]  writeback_addr;
 
     rsq_bank_pass u_pass (
         .clk             (clk),
@@ -117,6 +119,8 @@ module rsq_bank #(
         .ctl_ready       (ctl_ready),
         .hold            (hold),
         .receive_ready   (receive_ready),
+        .writeback_valid (writeback_valid),
+        .writeback_addr  (writeback_addr),
         .issue           (issue),
         .issue_addr      (issue_addr),
         .issue_first     (issue_first),
@@ -175,6 +179,11 @@ module rsq_bank #(
     wire         sum_valid_next;
     wire [2:0]   sum_dest_next;
     wire         beat_out;
+
+    // Stages whose beat writes its sum back, and their rows, for the pass control's read check
+    assign writeback_valid = {sum_valid & ~sum_first, count_valid & ~count_first, add_valid & ~add_first,
+                              align_valid & ~align_first, read_valid & ~read_first};
+    assign writeback_addr = {sum_addr, count_addr, add_addr, align_addr, read_addr};
 
     assign advance = ~hold;
     assign read_valid_next = hold ? read_valid : issue;

@@ -15,6 +15,8 @@ module rsq_bank_pass (
     // Issue
     input  wire       hold,
     input  wire       receive_ready,     // receive buffer holds a beat
+    input  wire [4:0] writeback_valid,   // read, align, add, count and sum stages will write back
+    input  wire [39:0] writeback_addr,   // their rows, read stage in the low byte
     output wire       issue,
     output wire [7:0] issue_addr,
     output wire       issue_first,
@@ -73,7 +75,9 @@ module rsq_bank_pass (
     wire       grant;
     wire       consume;
 
-    assign issue = active & (active_first | receive_ready) & ~hold;
+    reg        row_busy;              // a beat in the pipeline has yet to write the row back
+
+    assign issue = active & (active_first | receive_ready) & ~hold & ~row_busy;
     assign issue_addr = {active_buffer, active_row};
     assign issue_first = active_first;
     assign issue_dest = active_dest;
@@ -107,6 +111,37 @@ module rsq_bank_pass (
         end
     end
 
+    // WRITE-BACK BEFORE READ
+    // A row is read only after every beat in the pipeline that writes it back has done so, since
+    // a read and a write of one row in one cycle return the old data. The flag is computed a
+    // cycle ahead, for the row that issues next, against the stages as they will stand: all five
+    // while hold freezes them, otherwise read to count with the beat issued now in the read stage.
+    wire [7:0] next_row_addr;
+    wire [4:0] match_base;
+    wire [4:0] match_step;
+    wire [4:0] match_same;
+    wire       base_on_issue;
+    wire [4:0] kept;
+    wire       row_busy_next;
+
+    assign next_row_addr = {active_buffer, active_row + 7'd1};
+
+    genvar stage;
+    generate
+        for (stage = 0; stage < 5; stage = stage + 1) begin : g_writeback
+            assign match_base[stage] = writeback_valid[stage] & (writeback_addr[8*stage +: 8] == pending_base);
+            assign match_step[stage] = writeback_valid[stage] & (writeback_addr[8*stage +: 8] == next_row_addr);
+            assign match_same[stage] = writeback_valid[stage] & (writeback_addr[8*stage +: 8] == issue_addr);
+        end
+    endgenerate
+
+    // The sum stage writes back at the end of any cycle without hold, so it stays only under hold.
+    assign kept = {hold, 4'b1111};
+    assign base_on_issue = issue & ~active_first & (issue_addr == pending_base);
+    assign row_busy_next = start ? (|(match_base & kept)) | base_on_issue
+                         : issue ? |(match_step & kept)
+                         : |(match_same & kept);
+
     // CREDIT GRANTS
     // A credit is granted only to the active pass's source, and only while the
     // receive buffer has room for every beat granted and not yet issued.
@@ -118,6 +153,7 @@ module rsq_bank_pass (
         if (!reset_n) begin
             pending <= 1'b0;
             active <= 1'b0;
+            row_busy <= 1'b0;
             reserved <= 4'd0;
             ctl_ready <= 1'b0;
             start_pulse <= 1'b0;
@@ -126,6 +162,7 @@ module rsq_bank_pass (
         end else begin
             pending <= pending_next;
             active <= active_next;
+            row_busy <= row_busy_next;
             reserved <= reserved + {3'd0, grant} - {3'd0, consume};
             ctl_ready <= ~pending_next;
             start_pulse <= start;

@@ -101,9 +101,9 @@ set_case_analysis 0 [get_pins {u_regs.bank_status_q[16]*/D u_regs.bank_status_q[
 #                 u_regs.access_*                                       until ack returns
 #                 u_apb.cg_disable_q to u_aon.u_cg_disable_sync         level, synchronizer
 #   clk to pclk   u_regs.ack_q to u_apb.u_ack_sync                      acknowledge, synchronizer
-#                 u_regs.ack_rdata_q to u_apb.core_rdata_q              held while ack is high
+#                 u_regs.ack_rdata_q to u_apb.core_rdata_q              held from ack until the next request
 #                 u_regs.bank_status_q to u_apb.u_bank_status_sync      status bits, one synchronizer
-#                 u_regs.seq_idle_q, u_aon.reset_window_q to            each, read independently
+#                 u_regs.seq_idle_q, u_aon.reset_status_q to            each, read independently
 #                 u_apb.u_core_status_sync
 # In shift the clocks are in phase from the tester, so they form no asynchronous groups. The
 # functional crossings keep their bounds.

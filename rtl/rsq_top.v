@@ -75,6 +75,7 @@ module rsq_top (
     // RESETS AND ROOT-GATE ENABLES
     wire        rst_core_n;
     wire        reset_window;
+    wire        reset_status;
     wire [5:0]  gate_en;
     wire [3:0]  clk_on;
     wire        cg_disable;
@@ -167,6 +168,7 @@ module rsq_top (
         .rst_n           (rst_n),
         .rst_core_n      (rst_core_n),
         .reset_window_q  (reset_window),
+        .reset_status_q  (reset_status),
         .cg_disable      (cg_disable),
         .apb_reset_n     (apb_reset_n),
         .pw_valid        (pw_valid_all),
@@ -532,7 +534,7 @@ module rsq_top (
         .ack_rdata    (ack_rdata),
         .bank_status  (bank_status),
         .seq_idle     (seq_idle_status),
-        .core_reset   (reset_window)
+        .core_reset   (reset_status)
     );
 
 endmodule

@@ -4,6 +4,7 @@ module rsq_top_aon (
     input  wire        rst_n,            // raw core reset pin
     output wire        rst_core_n,       // synchronized core reset for every partition
     output reg         reset_window_q,   // core domain in reset or just released
+    output reg         reset_status_q,   // reset window stretched for the pclk domain
 
     // Wake and busy terms
     input  wire        cg_disable,       // from the APB domain
@@ -61,6 +62,24 @@ module rsq_top_aon (
     end
 
     assign force_open = !rst_core_n | reset_window_q;
+
+    // RESET STATUS
+    // CORE_STATUS[0] is sampled in pclk, and the window alone can be shorter than a pclk period,
+    // so the status stays set for 24 more cycles. With the shortest reset it lasts 31 cycles
+    // (36.5 ns), over two periods of the 100 MHz pclk and the synchronizer's uncertainty.
+    reg [4:0] status_count;
+
+    always @(posedge clk) begin
+        if (window_d) begin
+            status_count <= 5'd24;
+        end else if (status_count != 5'd0) begin
+            status_count <= status_count - 5'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        reset_status_q <= window_d | (status_count != 5'd0);
+    end
 
     // CLOCK-GATE DISABLE
     wire cg_disable_sync;

@@ -58,9 +58,22 @@ module rsq_top_regs (
         .q   (req_sync)
     );
 
+    // A request still high after a core reset was either acknowledged before the reset or is
+    // failed by the APB side, so it is not served again, and the read data it may already have
+    // taken stays as it was. A new request is taken only once req has been seen low.
+    reg req_stale_q;
+
+    always @(posedge clk) begin
+        if (!rst_n | reset_window) begin
+            req_stale_q <= 1'b1;
+        end else if (!req_sync | !apb_reset_n) begin
+            req_stale_q <= 1'b0;
+        end
+    end
+
     // The request is undefined until the APB reset has reached its flop, which can
     // be after a core reset has ended, so the synchronized APB reset masks it.
-    assign take = req_sync & apb_reset_n & !ack_q & !capture_q;
+    assign take = req_sync & apb_reset_n & !ack_q & !capture_q & !req_stale_q;
 
     always @(posedge clk) begin
         if (!rst_n | reset_window) begin
@@ -147,7 +160,7 @@ module rsq_top_regs (
     end
 
     // READ DATA
-    // Captured when the access is performed and held while the acknowledge is high.
+    // Captured when the access is performed and held until the next request is taken.
     reg [31:0] read_value;
 
     always @(*) begin

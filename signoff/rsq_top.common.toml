@@ -87,8 +87,8 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_aon.reset_window_q", "u_apb.cg_disable_q", "u_apb.req_q", "u_regs.ack_q", "u_regs.bank_status_q", "u_regs.seq_idle_q"]
-reason = "two-stage synchronizers between clk and pclk: the access request and acknowledge of the APB handshake, the static clock-gate disable, the reset window, and the status bits, each an independent flag"
+from = ["u_aon.reset_status_q", "u_apb.cg_disable_q", "u_apb.req_q", "u_regs.ack_q", "u_regs.bank_status_q", "u_regs.seq_idle_q"]
+reason = "two-stage synchronizers between clk and pclk: the access request and acknowledge of the APB handshake, the static clock-gate disable, the core reset status, and the status bits, each an independent flag"
 
 [[crossing]]
 scheme = "reset"

@@ -415,7 +415,9 @@ flops of their own domain. A reset of one domain alone has this effect:
        carry on.
      - With ``F`` the first ``pclk`` edge that samples ``presetn`` high, an access
        whose setup phase begins at ``F+1`` or later completes normally. One presented
-       earlier is held with ``apb_pready`` low and completes with one wait state.
+       earlier is held with ``apb_pready`` low. It completes at ``pclk`` edge ``F+3``
+       if it is to a ``pclk`` register, and like an access whose setup phase begins at
+       ``F+1`` if it is to a ``clk`` register.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -426,14 +428,14 @@ The drain sends a beat only against a credit, and the L2 returns one ``drn_credi
 for each beat it has room for again. A core reset breaks that loop, and the
 block and the L2 then behave as follows:
 
-- The drain FIFO is emptied and the credit count is reloaded from the reload value (8
-  after an APB reset, otherwise the last value written to ``DRN_CREDIT``).
+- The drain FIFO is emptied, and the credit count takes the reload value (8 after an
+  APB reset, otherwise the last value written to ``DRN_CREDIT``).
 - The L2 must drop its outstanding credits on the same reset. It treats every beat
-  received before the reset ends as answered and sends no pulse for those beats
-  afterwards. This includes the beats of the two cycles after ``rst_n`` falls, before
-  ``drn_valid`` is forced low.
-- Pulses while the core domain is in reset are ignored. The first pulse after the reset
-  answers the first beat after it.
+  received before the reset ends as answered. This includes the beats of the two
+  cycles after ``rst_n`` falls, before ``drn_valid`` is forced low.
+- The count is reloaded at edge ``E+1`` (``E`` as in the table above), so pulses until
+  then are ignored, and the L2 sends none from ``E+2`` until it has received a beat
+  after the reset.
 - A tile cut short by the reset ends without ``drn_last``, and the L2 discards it.
 - The count must never pass 63. The L2 must not return more credits than the beats it
   received since the last reset plus the credits it was granted.
@@ -598,8 +600,8 @@ Open items
 ==========
 
 These items are open at the time of writing. Most come from the project's README and
-``signoff/pending``. The scan delay and the last two were found in the constraints and
-the views while these notes were written.
+``signoff/pending``. The last two were found in the views while these notes were
+written.
 
 - The top was built and signed off on partition abstracts whose setup and hold arcs lack
   the partitions' own derates (``write_timing_model`` leaves them out). Flat timing across
@@ -619,9 +621,6 @@ the views while these notes were written.
 - Change A's turn after eight losses cannot be reached from the ports, so the bench
   checks its effects at the ports only, and the loss counter's reset survives as a
   mutant.
-- The interface specification gives the scan ports 5 ns of external delay in the shift
-  mode, while the shift SDCs and the locked limits use 4.0 ns. The table above follows
-  the constraints.
 - Three top-level mutants survive, which no test within the specification can show at
   a port. The mutant bars are met. The four-state run on netlists starts unreset data
   registers from four start states rather than X.

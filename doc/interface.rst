@@ -135,7 +135,9 @@ Ready is low in these cases, and the core only has to follow it:
 
 The ingress barrier orders a core's post after its writes. A command accepted in
 cycle ``t`` comes after all writes that core had accepted before ``t``. A write
-accepted in the same cycle ``t`` is not covered.
+accepted in the same cycle ``t`` is not covered. Writes accepted while a command
+waits also come before it, so a core presents its post before it starts its next
+refill.
 
 Partial writes
 ==============
@@ -163,8 +165,8 @@ chain has this outcome:
        value. This is how a core refills a region right after
        its ``released`` event.
    * - posted but its pass in this bank has not started
-     - Undefined for that chain. The chain may read either value, and its result is
-       undefined. No other chain is affected.
+     - Undefined for that row of the chain. The chain may read either value of the
+       row, and no other row or chain is affected.
    * - none (released, or never posted)
      - Written in order.
 
@@ -291,8 +293,8 @@ Where requests meet
      - Picked one a cycle in the order above.
    * - A partial write and a post from one core in one cycle.
      - The post is accepted if ready is high, but it does not cover that write. If
-       the write is to the posted region, the row is undefined for the chain. A core
-       posts after the transfer of its last write.
+       the write is to the posted region, that row alone is undefined for the chain. A
+       core posts after the transfer of its last write.
    * - A partial write into a region of an active or a pending pass.
      - As in the table of partial writes.
    * - A chain ID used again while its earlier use is armed or running.
@@ -357,10 +359,11 @@ in each cycle in which ``drn_valid`` is high, with these fields:
    * - ``drn_last``
      - high on beat ``L-1``
 
-The fields are 0 in a cycle without a beat. The beats of one chain are sent in
-order and without beats of another chain between them, and chains are sent in pick
-order. There is no ready. The L2 must accept all beats, and it controls the flow
-with credits:
+The fields are 0 in a cycle without a beat, except in the cycle that begins at edge
+``S+2`` of a core reset (see Resets), where they may show a beat that is not sent.
+The beats of one chain are sent in order and without beats of another chain between
+them, and chains are sent in pick order. There is no ready. The L2 must accept all
+beats, and it controls the flow with credits:
 
 - The drain holds a credit count, which starts at the reload value (8 after an APB
   reset, or the last value written to ``DRN_CREDIT``) and is at most 63.
@@ -375,12 +378,13 @@ response time counted from the cycle in which the beat is on ``drn_*`` to the cy
 its credit pulse. It sends one beat a cycle only while the count covers that
 loop, so the default of 8 serves an L2 that responds within 5 cycles.
 
-On a core reset the drain FIFO is emptied and the count is reloaded. The L2 must
-drop its outstanding credits on the same reset, that is treat every beat received
-before the reset ends as answered, and send no ``drn_credit`` pulse for those beats
-after the reset. This includes the beats of the two cycles after ``rst_n`` falls,
-before ``drn_valid`` is forced low. Pulses while the core domain is in reset are ignored. A tile cut
-short by the reset ends without ``drn_last``, and the L2 discards it.
+On a core reset the drain FIFO is emptied. The L2 must drop its outstanding credits
+on the same reset, that is treat every beat received before the reset ends as
+answered. This includes the beats of the two cycles after ``rst_n`` falls, before
+``drn_valid`` is forced low. The credit count is reloaded at edge ``E+1`` (see
+Resets), so pulses until then are ignored, and the L2 sends none from ``E+2`` until
+it has received a beat after the reset. A tile cut short by the reset ends without
+``drn_last``, and the L2 discards it.
 
 APB registers
 =============
@@ -388,8 +392,8 @@ APB registers
 The slave follows APB with ``PREADY`` and ``PSLVERR``. Byte addresses are 12 bits,
 and each register is 32 bits wide at an offset that is a multiple of 4. An access
 to an unmapped or unaligned address completes with ``PSLVERR`` = 1 and ``PRDATA``
-= 0. A write to a read-only register is ignored and completes without error.
-Reserved bits read 0 and ignore writes.
+= 0 and has no effect. A write to a read-only register is ignored and completes
+without error. Reserved bits read 0 and ignore writes.
 
 Registers in the ``pclk`` domain answer with no wait state. Registers in the ``clk``
 domain are reached by a request and acknowledge handshake with the data held
@@ -436,14 +440,18 @@ cycles).
      - ``pclk``, synchronized
      - RO
      - bank state
-     - [0] idle, [1] ingress pending, [2] pass active or pending, [3] clock running,
+     - [0] idle, [1] ingress pending (a write accepted at ``pw<i>`` is not yet in
+       staging), [2] pass active or pending (the bank holds a pass in its pending
+       slot or active, or a beat of one in its pipeline; passes still queued in the
+       sequencer do not count), [3] clock running (the bank's root gate is enabled),
        [4] ``eco_out[0]``, [5] ``eco_out[1]``
    * - 0x020
      - ``CORE_STATUS``
      - ``pclk``, synchronized
      - RO
      - core state
-     - [0] core domain in reset, [1] sequencer idle
+     - [0] core domain in reset, [1] sequencer idle (no command, pick, pass, drain
+       or event in progress; armed chains that wait for posts do not count)
    * - 0x024
      - ``CHAINS_DONE``
      - ``clk``
@@ -474,8 +482,9 @@ cycles).
    * - ``[12+c]``
      - a reserved opcode from core ``c``
 
-Writing 1 clears a bit. An error in the same cycle as the clearing write leaves its
-bit set.
+Each bit is set no later than the cycle in which its error event appears on
+``evt<c>``. Writing 1 clears a bit. An error in the same cycle as the clearing write
+leaves its bit set.
 
 - ``CTRL.cg_disable`` reaches the gates through a two-flop synchronizer, a few
   ``clk`` cycles after the write completes.
@@ -484,9 +493,10 @@ bit set.
   normally after a reset and before the first chain.
 - The status bits are synchronized one by one. They lag the core state by up to
   three ``pclk`` cycles and are not coherent with each other. After a core reset an
-  idle bank reads 0x01 and ``CORE_STATUS`` reads 0x2. In the base, bits 4 and 5 of
-  the bank status read 0. The respin sets bit 4 when an adder of that bank has
-  produced infinity or NaN since the last core reset.
+  idle bank reads 0x01 (0x09 while ``CTRL.cg_disable`` is set) and ``CORE_STATUS``
+  reads 0x2. In the base, bits 4 and 5 of the bank status read 0. The respin sets
+  bit 4 when an adder of that bank has produced infinity or NaN since the last core
+  reset.
 - ``CHAINS_DONE`` may lag the ``complete`` events by a few cycles, because up to
   four chains can complete in one cycle.
 
@@ -495,7 +505,9 @@ Resets
 
 Both resets are asynchronous at the pins and synchronized by two flops of their
 domain. ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``presetn``
-for at least 4 ``pclk`` cycles, with the clocks running.
+for at least 4 ``pclk`` cycles, with the clocks running. Let ``S`` be the first
+rising edge of ``clk`` that samples ``rst_n`` low, and ``E`` the first that samples
+it high.
 
 .. list-table::
    :header-rows: 1
@@ -504,14 +516,13 @@ for at least 4 ``pclk`` cycles, with the clocks running.
    * - reset alone
      - at the ports
    * - core (``rst_n``)
-     - From the second ``clk`` edge after the first edge that samples ``rst_n`` low,
-       ``pw<i>_ready``, ``cmd<i>_ready``, ``drn_valid`` and ``evt<c>`` are 0 until the
-       reset ends. Transfers accepted before ready fell are lost with the rest of the
-       core state. All chains are dropped without an event, and staging contents
-       become undefined. Once ``CORE_STATUS[0]`` reads 1, APB accesses to
-       ``clk``-domain registers complete at once with ``PSLVERR`` = 1 and ``PRDATA`` =
-       0, and so does one that was waiting for its acknowledge. ``pclk`` registers
-       work. ``CORE_STATUS[0]`` covers the reset and the force-open window.
+     - From edge ``S+2``, ``pw<i>_ready``, ``cmd<i>_ready``, ``drn_valid`` and
+       ``evt<c>`` are 0 until the reset ends. Transfers accepted before ready fell are
+       lost with the rest of the core state. All chains are dropped without an event,
+       and staging contents become undefined. Once ``CORE_STATUS[0]`` reads 1, APB
+       accesses to ``clk``-domain registers complete at once with ``PSLVERR`` = 1 and
+       ``PRDATA`` = 0, and so does one that was waiting for its acknowledge. ``pclk``
+       registers work. ``CORE_STATUS[0]`` covers the reset and the force-open window.
    * - APB (``presetn``)
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0, and an access is not
        taken. ``CTRL`` returns to 0 and the credit reload value to 8, while the credit
@@ -519,14 +530,13 @@ for at least 4 ``pclk`` cycles, with the clocks running.
        progress is abandoned, and whether its write took effect is undefined. Chains,
        events and the drain carry on.
 
-First cycle after a core reset. Let ``E`` be the first rising edge of ``clk`` that
-samples ``rst_n`` high. The gates stay forced open, and ``pw<i>_ready`` and
+First cycle after a core reset. The gates stay forced open, and ``pw<i>_ready`` and
 ``cmd<i>_ready`` stay low, until the cycle that begins at edge ``E+5``. From that cycle
 on, ready follows the rules above, and a transfer presented in that first cycle is
-taken. The L2 sends no credit for beats before the reset, so its first pulse after
-the reset answers the first beat after it.
+taken.
 
 First cycle after an APB reset. Let ``F`` be the first rising edge of ``pclk`` that
 samples ``presetn`` high. An access whose setup phase begins at ``F+1`` or later
-completes normally. One presented earlier is held with ``apb_pready`` low and
-completes once the synchronized reset has released, with one wait state.
+completes normally. One presented earlier is held with ``apb_pready`` low. It
+completes at ``pclk`` edge ``F+3`` if it is to a ``pclk`` register, and like an
+access whose setup phase begins at ``F+1`` if it is to a ``clk`` register.

@@ -386,7 +386,8 @@ What remains for long tiles is the ``h + c`` idle cycles per chain in each bank.
 Workload figure
 ---------------
 
-The bench's workload runs sixteen 128-beat chains in the rotated orders and prints
+The bench's workload runs sixteen 128-beat chains in the rotated orders. Each core
+presents its post before it starts its next refill. The run prints
 ``FIGURE beats_per_cycle`` (the figure ``bench_beats_per_cycle``) over the window
 from the cycle after the post that makes the first chain eligible (the first cycle
 in which a read may issue, since the read itself is not seen at the ports) to the

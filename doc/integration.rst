@@ -401,8 +401,11 @@ flops of their own domain. A reset of one domain alone has this effect:
      - From the second ``clk`` edge after the first edge that samples it low,
        ``pw<i>_ready``, ``cmd<i>_ready``, ``drn_valid`` and ``evt<c>`` are 0. Every
        chain is dropped without an event, staging contents become undefined and the
-       drain is emptied. Once ``CORE_STATUS[0]`` reads 1, APB accesses to ``clk``
-       registers complete at once with ``PSLVERR`` = 1. The APB side keeps running.
+       drain is emptied. While ``CORE_STATUS[0]`` reads 1, which it does from the
+       reset to 24 ``clk`` cycles after the force-open window, APB accesses to ``clk``
+       registers complete at once with ``PSLVERR`` = 1. An access that was waiting
+       across the reset completes with the data it was acknowledged with or fails in
+       the same way. The APB side keeps running.
      - With ``E`` the first edge that samples ``rst_n`` high, the readies stay low
        until the cycle that begins at ``E+5``. A transfer presented in that cycle is
        taken.

@@ -450,8 +450,9 @@ cycles).
      - ``pclk``, synchronized
      - RO
      - core state
-     - [0] core domain in reset, [1] sequencer idle (no command, pick, pass, drain
-       or event in progress; armed chains that wait for posts do not count)
+     - [0] core reset (the core domain in reset, in the force-open window or in the
+       24 ``clk`` cycles after it), [1] sequencer idle (no command, pick, pass,
+       drain or event in progress; armed chains that wait for posts do not count)
    * - 0x024
      - ``CHAINS_DONE``
      - ``clk``
@@ -492,11 +493,12 @@ leaves its bit set.
   cycle is not counted. Software writes it only while no beat is outstanding,
   normally after a reset and before the first chain.
 - The status bits are synchronized one by one. They lag the core state by up to
-  three ``pclk`` cycles and are not coherent with each other. After a core reset an
-  idle bank reads 0x01 (0x09 while ``CTRL.cg_disable`` is set) and ``CORE_STATUS``
-  reads 0x2. In the base, bits 4 and 5 of the bank status read 0. The respin sets
-  bit 4 when an adder of that bank has produced infinity or NaN since the last core
-  reset.
+  three ``pclk`` cycles and are not coherent with each other. After a core reset,
+  software therefore waits for ``CORE_STATUS[0]`` to read 1 and then 0 before it
+  reaches a ``clk`` register. An idle bank then reads 0x01 (0x09 while
+  ``CTRL.cg_disable`` is set) and ``CORE_STATUS`` reads 0x2. In the base, bits 4
+  and 5 of the bank status read 0. The respin sets bit 4 when an adder of that bank
+  has produced infinity or NaN since the last core reset.
 - ``CHAINS_DONE`` may lag the ``complete`` events by a few cycles, because up to
   four chains can complete in one cycle.
 
@@ -519,10 +521,18 @@ it high.
      - From edge ``S+2``, ``pw<i>_ready``, ``cmd<i>_ready``, ``drn_valid`` and
        ``evt<c>`` are 0 until the reset ends. Transfers accepted before ready fell are
        lost with the rest of the core state. All chains are dropped without an event,
-       and staging contents become undefined. Once ``CORE_STATUS[0]`` reads 1, APB
-       accesses to ``clk``-domain registers complete at once with ``PSLVERR`` = 1 and
-       ``PRDATA`` = 0, and so does one that was waiting for its acknowledge. ``pclk``
-       registers work. ``CORE_STATUS[0]`` covers the reset and the force-open window.
+       and staging contents become undefined.
+
+       ``CORE_STATUS[0]`` covers the reset, the force-open window and the 24 ``clk``
+       cycles after it, so that a ``pclk`` at its rated 100 MHz sees even the
+       shortest reset at two edges. With the shortest reset, 4 ``clk`` cycles, the
+       status lasts 31 ``clk`` cycles. While it reads 1, APB accesses to
+       ``clk``-domain registers complete at once with ``PSLVERR`` = 1 and ``PRDATA`` =
+       0, and ``pclk`` registers work. After a core reset the ``clk`` side serves no
+       request until it has seen the request low, so an access to a ``clk`` register
+       that was waiting for its acknowledge across the reset either completes with
+       the data it was acknowledged with or fails in the same way. A write that fails
+       in this way may have taken effect before the reset.
    * - APB (``presetn``)
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0, and an access is not
        taken. ``CTRL`` returns to 0 and the credit reload value to 8, while the credit

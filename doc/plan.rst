@@ -332,11 +332,16 @@ Take chains of length ``L`` in the rotated orders (0,1,2,3), (1,2,3,0), (2,3,0,1
 and (3,0,1,2), repeated, with each core alternating between its two staging
 buffers. Bank ``k`` serves its passes in pick order. Passes overlap in the
 pipeline, since a pending pass becomes active as soon as the previous one has issued
-its last read, so a bank loses no cycles to emptying its pipeline. Its pass of a
-chain therefore starts when its previous pass has issued its last read and the beats
-from its source are arriving. With the first bank of chain ``n`` starting at
-``n·P``, each bank is busy for ``L`` cycles out of ``P`` and idle for the rest. Two
-effects make up the idle part:
+its last read. A pass reads a row only after every beat of an earlier pass that
+writes that row back has written it, since a read and a write of one row in one
+cycle return the old data. A pass over rows just written by the pass before it, such
+as a short region posted again, therefore waits for those write-backs. In the
+rotated orders a bank's consecutive passes use different buffers, so no read waits
+and a bank loses no cycles to emptying its pipeline. A bank's pass of a chain starts
+when its previous pass has issued its last read and the beats from its source are
+arriving. With the first bank of chain ``n`` starting at ``n·P``, each bank is busy
+for ``L`` cycles out of ``P`` and idle for the rest. Two effects make up the idle
+part:
 
 - The hop latency. A chain's wavefront reaches its second bank ``h`` cycles after
   its first, and in the rotated orders that second bank has just finished the
@@ -606,8 +611,11 @@ reload value.
        buffers, queues and the drain FIFO are emptied. Staging contents are
        undefined. The L2 credit counter is reloaded from the reload value, and the L2
        must drop its outstanding credits on the same reset. The error status and the
-       counters are cleared. APB reads of core-domain registers fail, and
-       ``CORE_STATUS`` shows the core in reset.
+       counters are cleared. ``CORE_STATUS[0]`` stays set for 24 cycles after the
+       force-open window, so that ``pclk`` samples even the shortest reset, and APB
+       accesses to core-domain registers fail while it is set. The core side of the
+       handshake then takes no request until it has seen the request low, so the read
+       data of an access acknowledged before the reset stays as it was.
    * - APB (``presetn``)
      - The ``pclk`` registers return to their defaults (``CTRL.cg_disable`` to 0) and
        the credit reload value to 8. An access in progress is abandoned, and the core

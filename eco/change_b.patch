@@ -23,29 +23,32 @@ index f2e3efa..a0f009b 100644
        "+test=wake",
        "+test=late_credit",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 58cd6be..e17e56e 100644
+index 949bfff..9d2eff6 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -435,9 +435,9 @@ cycles).
+@@ -439,12 +439,12 @@ cycles).
       - ``BANK0_STATUS`` to ``BANK3_STATUS``
       - ``pclk``, synchronized
       - RO
 -     - bank state
 +     - bank state, [4] 0 (``rst_n``)
-      - [0] idle, [1] ingress pending, [2] pass active or pending, [3] clock running,
+      - [0] idle, [1] ingress pending (a write accepted at ``pw<i>`` is not yet in
+        staging), [2] pass active or pending (the bank holds a pass in its pending
+        slot or active, or a beat of one in its pipeline; passes still queued in the
+        sequencer do not count), [3] clock running (the bank's root gate is enabled),
 -       [4] ``eco_out[0]``, [5] ``eco_out[1]``
 +       [4] ``special``, sticky (below), [5] reserved
     * - 0x020
       - ``CORE_STATUS``
       - ``pclk``, synchronized
-@@ -484,12 +484,23 @@ bit set.
-   normally after a reset and before the first chain.
- - The status bits are synchronized one by one. They lag the core state by up to
-   three ``pclk`` cycles and are not coherent with each other. After a core reset an
--  idle bank reads 0x01 and ``CORE_STATUS`` reads 0x2. In the base, bits 4 and 5 of
--  the bank status read 0. The respin sets bit 4 when an adder of that bank has
--  produced infinity or NaN since the last core reset.
-+  idle bank reads 0x01 and ``CORE_STATUS`` reads 0x2.
+@@ -496,12 +496,23 @@ leaves its bit set.
+   three ``pclk`` cycles and are not coherent with each other. After a core reset,
+   software therefore waits for ``CORE_STATUS[0]`` to read 1 and then 0 before it
+   reaches a ``clk`` register. An idle bank then reads 0x01 (0x09 while
+-  ``CTRL.cg_disable`` is set) and ``CORE_STATUS`` reads 0x2. In the base, bits 4
+-  and 5 of the bank status read 0. The respin sets bit 4 when an adder of that bank
+-  has produced infinity or NaN since the last core reset.
++  ``CTRL.cg_disable`` is set) and ``CORE_STATUS`` reads 0x2.
  - ``CHAINS_DONE`` may lag the ``complete`` events by a few cycles, because up to
    four chains can complete in one cycle.
  

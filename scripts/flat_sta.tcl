@@ -78,7 +78,7 @@ if {![info exists ::env(FLAT_MODE)]} {
     if {[llength $failed] > 0} {
         fail "flat timing of [join $failed {, }] (logs in $out_dir)"
     }
-    puts "flat_sta: PASS setup and hold met flat in every mode at both corners, port register clocks agree in func"
+    puts "flat_sta: PASS setup and hold met flat in every mode at both corners, every register clocked and those behind clock gates timed, port register clocks agree in func"
     exit 0
 }
 
@@ -88,16 +88,65 @@ set tag "$mode/$corner"
 file mkdir $out_dir
 
 # LIBRARIES
+# The kit's clock gates condition their falling-only clock arc on ENA + !ENA * SE. Where case
+# analysis makes that true (SE at 1 in the shift mode), OpenSTA disables the unconditional arc
+# that carries the rising edge, and every register behind the gate goes untimed. A file that
+# holds clock gates is therefore read from a copy in the run's folder without that condition,
+# as the sign-off command reads it.
+proc timer_liberty {file folder} {
+    set channel [open $file rb]
+    set text [read $channel]
+    close $channel
+    if {[string match *.gz $file]} {
+        set text [zlib gunzip $text]
+    }
+    set gates [regexp -all {clock_gating_integrated_cell\s*:} $text]
+    if {$gates == 0} {
+        return [list $file 0]
+    }
+    set kept {}
+    set dropped 0
+    set previous ""
+    foreach line [split $text "\n"] {
+        if {[string trim $line] eq {when : "(ENA) + (!ENA * SE)";}
+            && [string trim $previous] eq "timing_type : combinational_fall;"} {
+            incr dropped
+        } else {
+            lappend kept $line
+        }
+        set previous $line
+    }
+    if {$dropped != $gates} {
+        error "$file holds $gates clock gates but $dropped falling clock arcs conditioned on ENA + !ENA * SE"
+    }
+    file mkdir $folder
+    set copy $folder/[file tail [regsub {\.gz$} $file ""]]
+    set channel [open $copy wb]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+    return [list $copy $gates]
+}
+
 # The macros have a typical view only, which both corners use.
+set gate_cells 0
 foreach vt {LVT RVT SLVT} {
     set files [lsearch -all -inline -not -glob [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] *_250407.*]
     if {[llength $files] != 5} {
         fail "$tag: expected 5 $vt Liberty files at $corner in $lib_dir, found [llength $files]"
     }
     foreach file $files {
+        if {[catch {timer_liberty $file $out_dir/liberty} result]} {
+            fail "$tag: cannot mend the clock gates' arcs: $result"
+        }
+        lassign $result file gates
+        incr gate_cells $gates
         read_liberty $file
     }
 }
+if {$gate_cells == 0} {
+    fail "$tag: no clock gate cell in the Liberty files of $lib_dir"
+}
+puts "flat_sta: $tag $gate_cells clock gate cells read without the SE condition on the falling clock arc"
 foreach macro {fakeregfile_128x64 fakeram7_64x28} {
     read_liberty $lib_dir/$macro.lib
 }
@@ -189,11 +238,11 @@ if {[llength $missing_parasitics] > 0} {
     lappend faults "parasitics"
 }
 
-# PORT REGISTER CLOCKS
-# Budgets count from the mean clock arrival at a level's port registers, so in the functional
-# mode those means may differ between the top and any partition copy by no more than the
-# allowance for skew between two partitions (60 ps). Scan ports, scan inputs and flops on pclk
-# do not count, and the late rising arrival at each clock pin is used.
+# CLOCKED REGISTERS
+# A register that takes no clock edge drops out of the slack above without a word, so every
+# register and macro clock pin must take both edges of a clock. Each level must have registers
+# behind clock gates that end timed paths, and every register there with an input that is not
+# constant must end one (spare flops have constant inputs only).
 proc cell_of {pin} {
     set name [get_full_name $pin]
     return [string range $name 0 [string last / $name]-1]
@@ -207,6 +256,128 @@ proc level_of {cell} {
     return [string range $cell 0 $slash-1]
 }
 
+proc both_edges {pin} {
+    foreach property {arrival_max_rise arrival_max_fall} {
+        set arrival [get_property $pin $property]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# 1 when an input other than a clock pin ends a timed path, else 0 when one of them varies and
+# -1 when all are constant or unconnected.
+proc data_timing {instance} {
+    set varying 0
+    set iterator [$instance pin_iterator]
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock] || [$pin net] eq "NULL"} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            $iterator finish
+            return 1
+        }
+        if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+            set varying 1
+        }
+    }
+    $iterator finish
+    return [expr {$varying ? 0 : -1}]
+}
+
+proc register_clocks {levels} {
+    global tag
+    set clock_pins [dict create]
+    foreach pin [get_pins -hierarchical -quiet -filter is_register_clock *] {
+        dict lappend clock_pins [cell_of $pin] $pin
+    }
+    set gated [dict create]
+    set gate_outputs [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] \
+        -filter "direction == output"]
+    if {[llength $gate_outputs] > 0} {
+        foreach pin [get_fanout -from $gate_outputs -flat -trace_arcs all] {
+            dict set gated [get_full_name $pin] 1
+        }
+    }
+    foreach level $levels {
+        foreach count {registers clocked behind timed constant} {
+            set figures($level,$count) 0
+        }
+        set figures($level,unclocked) {}
+        set figures($level,untimed) {}
+    }
+    dict for {cell pins} $clock_pins {
+        set level [level_of $cell]
+        if {$level ni $levels} {
+            set level rsq_top
+        }
+        incr figures($level,registers)
+        set clocked 1
+        set behind 0
+        foreach pin $pins {
+            if {![both_edges $pin]} {
+                set clocked 0
+            }
+            if {[dict exists $gated [get_full_name $pin]]} {
+                set behind 1
+            }
+        }
+        if {$clocked} {
+            incr figures($level,clocked)
+        } else {
+            lappend figures($level,unclocked) $cell
+        }
+        if {$behind} {
+            incr figures($level,behind)
+            switch -- [data_timing [[lindex $pins 0] instance]] {
+                1 {incr figures($level,timed)}
+                0 {lappend figures($level,untimed) $cell}
+                default {incr figures($level,constant)}
+            }
+        }
+    }
+    set faults 0
+    foreach level $levels {
+        puts [format "flat_sta: %s clocks %s: %d registers, %d clocked on both edges, %d behind clock gates (%d ending timed paths, %d with constant inputs only)" \
+            $tag $level $figures($level,registers) $figures($level,clocked) $figures($level,behind) \
+            $figures($level,timed) $figures($level,constant)]
+        set problems {}
+        if {$figures($level,registers) == 0} {
+            lappend problems "no registers"
+        }
+        if {[llength $figures($level,unclocked)] > 0} {
+            lappend problems "[llength $figures($level,unclocked)] registers not clocked on both edges, such as [join [lrange $figures($level,unclocked) 0 9] {, }]"
+        }
+        if {$figures($level,timed) == 0} {
+            lappend problems "no timed path ends at a register behind a clock gate"
+        }
+        if {[llength $figures($level,untimed)] > 0} {
+            lappend problems "[llength $figures($level,untimed)] registers behind clock gates with a varying input and no timed path, such as [join [lrange $figures($level,untimed) 0 9] {, }]"
+        }
+        foreach problem $problems {
+            puts "flat_sta: FAIL $tag clocks $level: $problem"
+            incr faults
+        }
+    }
+    return $faults
+}
+
+if {[catch {register_clocks [concat rsq_top [dict keys $copies]]} clock_faults]} {
+    puts "flat_sta: FAIL $tag clocks: $clock_faults"
+    lappend faults "clocks"
+} elseif {$clock_faults > 0} {
+    lappend faults "clocks"
+}
+
+# PORT REGISTER CLOCKS
+# Budgets count from the mean clock arrival at a level's port registers, so in the functional
+# mode those means may differ between the top and any partition copy by no more than the
+# allowance for skew between two partitions (60 ps). Scan ports, scan inputs and flops on pclk
+# do not count, and the late rising arrival at each clock pin is used.
 proc arrival_figures {clock_pins} {
     set arrivals {}
     foreach pin $clock_pins {

@@ -221,7 +221,7 @@ seen to fail on a bad input.
 | `scripts/xprop.sh` | a four-state Icarus run in which no control output is unknown after reset (netlists from four flop start states) |
 | `scripts/idle_power.py` | standard-cell power of the idle run against the workload, at most 15% |
 | `scripts/vt_share.tcl` | SLVT share of cells per level |
-| `scripts/flat_sta.tcl` | flat timing of the three levels together, both corners and modes, and in the functional mode the mean clock arrival at each level's port registers, which may differ by at most 60 ps between the top and any partition |
+| `scripts/flat_sta.tcl` | flat timing of the three levels together, both corners and modes, with the kit's clock gates read from a copy that passes both clock edges when ENA or SE is held at 1, as sign-off reads them. In every run each register is clocked on both edges, and in each level the registers behind clock gates end timed paths unless all their inputs are constant. In the functional mode the mean clock arrival at each level's port registers may differ by at most 60 ps between the top and any partition |
 | `scripts/views_sta.tcl` | the hand-off views (netlist, SPEF, functional SDC of each corner, partition Liberty) timed in OpenSTA, worst setup and hold within 1 ps of the sign-off run at each level and corner |
 | `scripts/model_margins.tcl` | each view's setup and hold arcs against the margins that the level's own session gives with its SDC's derates, at most 1 ps apart (an arc that matches the session neither with the derates nor without them is named and left out) |
 | `scripts/ir_split.py` | the IR drop split from the sign-off runs, each partition within 1.5%, the top within 1.0% and the top plus the worst partition within 2.5% |

@@ -474,6 +474,8 @@ module rsq_tb;
         presetn = 1'b1;
         rsq_tb_lib::wait_cycles(2);
         monitor_on = 1'b1;
+        rsq_tb_lib::wait_reset_status();
+        rsq_tb_lib::tick();
 
         case (test_name)
             "workload":    rsq_tb_suite::test_workload();

@@ -841,6 +841,14 @@ class rsq_tb_lib;
         join_none
     endtask
 
+    // CORE_STATUS[0] lags the core by up to three pclk cycles, so a poll for 0 right after a core
+    // reset can read the state from before it. The status is given that long to show first.
+    static task wait_reset_status();
+        repeat (3)
+            @(posedge pclk);
+        apb_poll(REG_CORE_STATUS, 32'h0, 32'h1, 40);
+    endtask
+
     // Two synchronizer flops and the four-cycle window after the reset keep every port closed
     // until the cycle that begins five edges after the first edge that samples rst_n high. A
     // transfer offered in that cycle is taken.
@@ -892,6 +900,7 @@ class rsq_tb_lib;
         wait_all_done(20000);
         wait_cycles(50);
         wait_l2_empty(2000);
+        wait_reset_status();
         apb_expect(REG_DRN_CREDIT, u_l2.capacity, 32'h3F, 1'b0);
         apb_expect(REG_ERR_STATUS, 32'h0, 32'hFFFF, 1'b0);
         for (int i = 0; i < expect_error_core.size(); i++)

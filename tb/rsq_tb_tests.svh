@@ -684,7 +684,7 @@ class rsq_tb_suite extends rsq_tb_lib;
         $display("info: %0d beats on drn_* after rst_n fell", beats_in_reset);
         if (beats_in_reset == 0)
             fail("no beat on drn_* after rst_n fell, so the L2's drop of those credits was not exercised");
-        apb_poll(REG_CORE_STATUS, 32'h0, 32'h1, 40);
+        wait_reset_status();
         apb_expect(REG_DRN_CREDIT, 32'd8, 32'hFFFFFFFF, 1'b0);
 
         r = random_chain(13, 2, 2, 64, 64, 1'b0);
@@ -1263,7 +1263,7 @@ class rsq_tb_suite extends rsq_tb_lib;
         program_slots.push_back(n2);
         run_program();
         wait_all_done(5000);
-        apb_poll(REG_CORE_STATUS, 32'h0, 32'h1, 40);
+        wait_reset_status();
         apb_expect(REG_ERR_STATUS, 32'h0, 32'hFFFFFFFF, 1'b0);
         wait_l2_empty(2000);
         apb_expect(REG_DRN_CREDIT, 32'd8, 32'h3F, 1'b0);
@@ -1293,7 +1293,7 @@ class rsq_tb_suite extends rsq_tb_lib;
             program_slots.push_back(rotated_chain(k, k, 64));
         run_program();
         wait_all_done(5000);
-        apb_poll(REG_CORE_STATUS, 32'h0, 32'h1, 40);
+        wait_reset_status();
         apb_expect(REG_ERR_STATUS, 32'h0, 32'hFFFFFFFF, 1'b0);
 
         // A reserved opcode taken one to seven cycles before rst_n falls. Its error bit is lost
@@ -1306,7 +1306,7 @@ class rsq_tb_suite extends rsq_tb_lib;
             if (expect_error_core.size() == 0)
                 early_events++;
             core_reset(5, 1'b0);
-            apb_poll(REG_CORE_STATUS, 32'h0, 32'h1, 40);
+            wait_reset_status();
             apb_expect(REG_ERR_STATUS, 32'h0, 32'hFFFFFFFF, 1'b0);
         end
         $display("info: %0d of 7 reserved opcodes before a core reset gave their error event before rst_n fell", early_events);
@@ -1330,7 +1330,7 @@ class rsq_tb_suite extends rsq_tb_lib;
                 core_reset(60, 1'b0);
             end
         join
-        apb_poll(REG_CORE_STATUS, 32'h0, 32'h1, 40);
+        wait_reset_status();
         apb_expect(REG_BEATS_DRAINED, 32'h0, 32'hFFFFFFFF, 1'b0);
         apb_expect(REG_CHAINS_DONE, 32'h0, 32'hFFFFFFFF, 1'b0);
 
@@ -1998,7 +1998,7 @@ class rsq_tb_suite extends rsq_tb_lib;
 
         // the written credit value is also the value reloaded by a core reset
         core_reset(30, 1'b0);
-        apb_poll(REG_CORE_STATUS, 32'h0, 32'h1, 40);
+        wait_reset_status();
         apb_expect(REG_DRN_CREDIT, 32'd5, 32'h3F, 1'b0);
         s = random_chain(9, 4, 4, 64, 64, 1'b0);
         program_slots.delete();

@@ -65,6 +65,7 @@
       "+test=barrier",
       "+test=reset",
       "+test=errors",
+      "+test=handshake",
       "+test=review",
       "+test=apb",
       "+test=idle"

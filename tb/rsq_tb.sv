@@ -33,6 +33,7 @@ module rsq_tb;
     real    drive_ns;
     logic   clk;
     logic   pclk;
+    real    pclk_slip_ns;
     logic   rst_n;
     logic   presetn;
     longint cycle;
@@ -49,11 +50,17 @@ module rsq_tb;
         end
     end
 
+    // A test moves the phase of pclk against clk by a slip, added once to a low phase.
     initial begin
         pclk = 1'b0;
+        pclk_slip_ns = 0.0;
         forever begin
             #5.0;
             pclk = ~pclk;
+            if (!pclk && pclk_slip_ns > 0.0) begin
+                #(pclk_slip_ns);
+                pclk_slip_ns = 0.0;
+            end
         end
     end
 
@@ -384,6 +391,8 @@ module rsq_tb;
         end
     end
 
+    `include "rsq_tb_handshake.svh"
+
     always @(posedge clk) begin
         if (cycle > watchdog_cycles) begin
             $display("BENCH FAIL: watchdog at cycle %0d in test %s", cycle, test_name);
@@ -489,6 +498,7 @@ module rsq_tb;
             "review":      rsq_tb_suite::test_review();
             "apb":         rsq_tb_suite::test_apb();
             "idle":        rsq_tb_suite::test_idle();
+            "handshake":   rsq_tb_handshake::test_handshake();
             default:       rsq_tb_lib::fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -65,7 +65,6 @@
       "+test=barrier",
       "+test=reset",
       "+test=errors",
-      "+test=handshake",
       "+test=review",
       "+test=apb",
       "+test=idle"

@@ -496,9 +496,11 @@ module rsq_tb;
             "reset":       rsq_tb_suite::test_reset();
             "errors":      rsq_tb_suite::test_errors();
             "review":      rsq_tb_suite::test_review();
-            "apb":         rsq_tb_suite::test_apb();
+            "apb":         begin
+                rsq_tb_suite::test_apb();
+                rsq_tb_handshake::test_handshake();
+            end
             "idle":        rsq_tb_suite::test_idle();
-            "handshake":   rsq_tb_handshake::test_handshake();
             default:       rsq_tb_lib::fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -67,7 +67,8 @@
       "+test=errors",
       "+test=review",
       "+test=apb",
-      "+test=idle"
+      "+test=idle",
+      "+test=writeback"
     ],
     "instance": "dut.u_bank0"
   },

@@ -79,7 +79,8 @@
       "+test=errors",
       "+test=review",
       "+test=apb",
-      "+test=idle"
+      "+test=idle",
+      "+test=writeback"
     ]
   },
   "spec": null,

@@ -286,6 +286,8 @@ module rsq_tb;
         end
     end
 
+    `include "rsq_tb_writeback.svh"
+
     // GATED PARTITIONS
     // Once a test has seen every gate closed, a port stays closed until its own wake term
     // arrives, and in the cycle of that wake term too. A bank is watched until its write port
@@ -487,6 +489,7 @@ module rsq_tb;
             "review":      rsq_tb_suite::test_review();
             "apb":         rsq_tb_suite::test_apb();
             "idle":        rsq_tb_suite::test_idle();
+            "writeback":   rsq_tb_writeback::test_writeback();
             default:       rsq_tb_lib::fail($sformatf("unknown test %s", test_name));
         endcase
 

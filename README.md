@@ -182,7 +182,7 @@ through placement, `signoff run --early` on every level and the floorplan check.
 | command | what it does |
 |---|---|
 | `make ci` | the test command above |
-| `make sim` | all testbench runs on the RTL (Verilator), with the workload's throughput |
+| `make sim` | all testbench runs on the RTL (Verilator), with the workload's throughput and the assertions that `tb/rsq_tb_checks.sv` binds into the banks |
 | `make model` | the two Murphi models (needs the Debian package `rumur`); not in CI |
 | `make place LEVEL=rsq_bank` | one level up to a stage: `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish`, `abstract` |
 | `make signoff` | every level to GDS, then `signoff run` at each level and the project's own checks, then the respin of every level with its sign-off runs, scan shift, four-state run, SLVT share, flat timing and idle power, and the views of both revisions timed against their sign-off runs and compared with their derated margins; not in CI |

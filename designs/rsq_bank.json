@@ -67,8 +67,7 @@
       "+test=errors",
       "+test=review",
       "+test=apb",
-      "+test=idle",
-      "+test=writeback"
+      "+test=idle"
     ],
     "instance": "dut.u_bank0"
   },

@@ -79,8 +79,7 @@
       "+test=errors",
       "+test=review",
       "+test=apb",
-      "+test=idle",
-      "+test=writeback"
+      "+test=idle"
     ]
   },
   "spec": null,

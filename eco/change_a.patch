@@ -129,7 +129,7 @@ diff --git a/tb/rsq_tb.sv b/tb/rsq_tb.sv
 index 5f5548c..6302e13 100644
 --- a/tb/rsq_tb.sv
 +++ b/tb/rsq_tb.sv
-@@ -392,6 +392,7 @@ module rsq_tb;
+@@ -403,6 +403,7 @@
          end
      end
  
@@ -137,7 +137,7 @@ index 5f5548c..6302e13 100644
  
      // MAIN
      initial begin
-@@ -481,7 +482,10 @@ module rsq_tb;
+@@ -494,7 +495,10 @@
              "wake":        rsq_tb_suite::test_wake();
              "late_credit": rsq_tb_suite::test_late_credit();
              "bank_pair":   rsq_tb_suite::test_bank_pair();
@@ -148,7 +148,7 @@ index 5f5548c..6302e13 100644
 +            end
              "reset":       rsq_tb_suite::test_reset();
              "errors":      rsq_tb_suite::test_errors();
-             "review":      rsq_tb_suite::test_review();
+             "review":      begin
 diff --git a/tb/rsq_tb_port.svh b/tb/rsq_tb_port.svh
 new file mode 100644
 index 0000000..e39c676

@@ -497,13 +497,15 @@ module rsq_tb;
             "barrier":     rsq_tb_suite::test_barrier();
             "reset":       rsq_tb_suite::test_reset();
             "errors":      rsq_tb_suite::test_errors();
-            "review":      rsq_tb_suite::test_review();
+            "review":      begin
+                rsq_tb_suite::test_review();
+                rsq_tb_writeback::test_writeback();
+            end
             "apb":         begin
                 rsq_tb_suite::test_apb();
                 rsq_tb_handshake::test_handshake();
             end
             "idle":        rsq_tb_suite::test_idle();
-            "writeback":   rsq_tb_writeback::test_writeback();
             default:       rsq_tb_lib::fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -215,41 +215,69 @@ if {[llength $unplaced] > 0} {
 # WAKE TERMS
 # A partition's root gate sees the clock one partition insertion delay (about 0.25 ns) before the
 # mean register arrival that the die ports' 470 ps count from, so a port's wake term has about
-# 0.4 ns to reach its gate. Synthesis folded each wake term into one wide OR with the gate's
-# other terms, on a slow input of an OR4x1 (151 ps at the slow corner) or behind an OR5. Each
-# enable's last OR is split so the term that comes from a die port enters a two-input OR right
-# before the gate, and the sequencer's OR4x1 of the four command valids (137 ps) becomes two
-# NOR2 and a NAND2.
+# 0.4 ns to reach its gate. Synthesis folds the wake terms into a tree of wide ORs with the
+# gate's other terms, on slow inputs of OR4x1 (151 ps at the slow corner) or OR5 cells. Each
+# enable's OR tree is rebuilt so the terms that come from die ports enter a two-input OR right
+# before the gate, four of them (the sequencer's command valids) through two NOR2 and a NAND2.
 source flow/wake_terms.tcl
 
-proc rebuild_port_or {net name} {
+# The output net of an OR of the given nets, built of the fastest two-input cells for four.
+proc or_of {nets name} {
   set block [ord::get_db_block]
-  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  if {$driver eq "" || ![string match OR4x* [[[$driver getInst] getMaster] getName]]} {
-    return
-  }
-  set gate [$driver getInst]
-  set inputs [lmap pin {A B C D} {[$gate findITerm $pin] getNet}]
-  if {[llength [lsearch -all -exact [lmap input $inputs {llength [$input getBTerms]}] 0]] > 0} {
-    return
-  }
   set library [ord::get_db]
-  set first [odb::dbInst_create $block [$library findMaster NOR2x2_ASAP7_75t_SL] ${name}_wake_nor0]
-  set second [odb::dbInst_create $block [$library findMaster NOR2x2_ASAP7_75t_SL] ${name}_wake_nor1]
-  set last [odb::dbInst_create $block [$library findMaster NAND2x2_ASAP7_75t_SL] ${name}_wake_nand]
-  set first_net [odb::dbNet_create $block ${name}_wake_nor0_net]
-  set second_net [odb::dbNet_create $block ${name}_wake_nor1_net]
-  odb::dbInst_destroy $gate
-  [$first findITerm A] connect [lindex $inputs 0]
-  [$first findITerm B] connect [lindex $inputs 1]
-  [$second findITerm A] connect [lindex $inputs 2]
-  [$second findITerm B] connect [lindex $inputs 3]
-  [$first findITerm Y] connect $first_net
-  [$second findITerm Y] connect $second_net
-  [$last findITerm A] connect $first_net
-  [$last findITerm B] connect $second_net
-  [$last findITerm Y] connect $net
-  puts "floorplan: $name port OR4 rebuilt as NOR2, NOR2, NAND2"
+  if {[llength $nets] == 1} {
+    return [lindex $nets 0]
+  }
+  set output [odb::dbNet_create $block ${name}_net]
+  if {[llength $nets] == 4} {
+    set first [odb::dbInst_create $block [$library findMaster NOR2x2_ASAP7_75t_SL] ${name}_nor0]
+    set second [odb::dbInst_create $block [$library findMaster NOR2x2_ASAP7_75t_SL] ${name}_nor1]
+    set last [odb::dbInst_create $block [$library findMaster NAND2x2_ASAP7_75t_SL] ${name}_nand]
+    set first_net [odb::dbNet_create $block ${name}_nor0_net]
+    set second_net [odb::dbNet_create $block ${name}_nor1_net]
+    [$first findITerm A] connect [lindex $nets 0]
+    [$first findITerm B] connect [lindex $nets 1]
+    [$second findITerm A] connect [lindex $nets 2]
+    [$second findITerm B] connect [lindex $nets 3]
+    [$first findITerm Y] connect $first_net
+    [$second findITerm Y] connect $second_net
+    [$last findITerm A] connect $first_net
+    [$last findITerm B] connect $second_net
+    [$last findITerm Y] connect $output
+    return $output
+  }
+  set master [expr {[llength $nets] == 2 ? "OR2x2_ASAP7_75t_SL" : "OR[llength $nets]x1_ASAP7_75t_SL"}]
+  set gate [odb::dbInst_create $block [$library findMaster $master] $name]
+  foreach net $nets pin {A B C D E} {
+    if {$net ne ""} {
+      [$gate findITerm $pin] connect $net
+    }
+  }
+  [$gate findITerm Y] connect $output
+  return $output
+}
+
+# The terms of the OR tree that drives a net: the inputs of its OR gates, taken down through each
+# OR gate whose output has no other load.
+proc or_terms {iterm gates_name} {
+  upvar $gates_name gates
+  set inst [$iterm getInst]
+  lappend gates $inst
+  set terms {}
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set net [$input getNet]
+    set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    if {$driver ne "" && [regexp {^OR\d} [[[$driver getInst] getMaster] getName]] \
+        && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+      lappend terms {*}[or_terms $driver gates]
+    } else {
+      lappend terms $net
+    }
+  }
+  return $terms
 }
 
 foreach name {u_icg_bank0 u_icg_bank1 u_icg_bank2 u_icg_bank3 u_icg_seq u_icg_top} {
@@ -266,39 +294,34 @@ foreach name {u_icg_bank0 u_icg_bank1 u_icg_bank2 u_icg_bank3 u_icg_seq u_icg_to
     puts "floorplan: $name enable has no wide OR to split"
     continue
   }
-  set gate [$driver getInst]
+  set gates {}
   set late {}
   set early {}
-  foreach iterm [$gate getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      if {[reaches_port [$iterm getNet] 3]} {
-        lappend late [$iterm getNet]
-      } else {
-        lappend early [$iterm getNet]
-      }
+  foreach net [or_terms $driver gates] {
+    if {[reaches_port $net 3]} {
+      lappend late $net
+    } else {
+      lappend early $net
     }
   }
-  if {[llength $late] != 1} {
-    puts "floorplan: $name enable has [llength $late] port terms, left as synthesized"
+  if {[llength $late] == 0 || [llength $late] > 4 || [llength $early] == 0 || [llength $early] > 5} {
+    puts "floorplan: $name enable has [llength $late] port terms and [llength $early] others, left as synthesized"
     continue
   }
-  set rest_master [expr {[llength $early] == 2 ? "OR2x2_ASAP7_75t_SL" : "OR[llength $early]x1_ASAP7_75t_SL"}]
-  set rest [odb::dbInst_create $block [[ord::get_db] findMaster $rest_master] ${name}_wake_rest]
-  set last [odb::dbInst_create $block [[ord::get_db] findMaster OR2x2_ASAP7_75t_SL] ${name}_wake_or]
-  set rest_net [odb::dbNet_create $block ${name}_wake_rest_net]
-  foreach net $early pin {A B C D} {
-    if {$net ne ""} {
-      [$rest findITerm $pin] connect $net
+  set output [$driver getNet]
+  foreach gate $gates {
+    set inner [[$gate findITerm Y] getNet]
+    odb::dbInst_destroy $gate
+    if {$inner ne $output} {
+      odb::dbNet_destroy $inner
     }
   }
-  [$rest findITerm Y] connect $rest_net
-  [$last findITerm A] connect [lindex $late 0]
-  [$last findITerm B] connect $rest_net
-  set output [$driver getNet]
-  odb::dbInst_destroy $gate
+  set port_net [or_of $late ${name}_wake_port]
+  set last [odb::dbInst_create $block [[ord::get_db] findMaster OR2x2_ASAP7_75t_SL] ${name}_wake_or]
+  [$last findITerm A] connect $port_net
+  [$last findITerm B] connect [or_of $early ${name}_wake_rest]
   [$last findITerm Y] connect $output
-  puts "floorplan: $name enable split, [[lindex $late 0] getName] into ${name}_wake_or"
-  rebuild_port_or [lindex $late 0] $name
+  puts "floorplan: $name enable rebuilt, [llength $late] port terms ([join [lmap net $late {$net getName}]]) into ${name}_wake_or, [llength $gates] OR gates replaced"
 }
 
 # PORT BUFFERS

@@ -63,8 +63,9 @@ diff --git a/rtl/rsq_bank_arbiter.v b/rtl/rsq_bank_arbiter.v
 index e8153c7..48343e5 100644
 --- a/rtl/rsq_bank_arbiter.v
 +++ b/rtl/rsq_bank_arbiter.v
-@@ -1,13 +1,37 @@
- // Staging write-port arbiter between pass write-back and ingress writes.
+@@ -3,14 +3,38 @@
+ // metal-only change to the arbitration can take.
+ (* keep_hierarchy *)
  module rsq_bank_arbiter (
 +    input  wire clk,
 +    input  wire reset_n,

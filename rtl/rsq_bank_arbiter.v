@@ -1,4 +1,7 @@
 // Staging write-port arbiter between pass write-back and ingress writes.
+// Synthesis keeps the module whole, so its request and grant stay nets of the netlist that a
+// metal-only change to the arbitration can take.
+(* keep_hierarchy *)
 module rsq_bank_arbiter (
     input  wire pass_write,     // sum stage writes back this cycle
     input  wire pass_pair,

@@ -1071,6 +1071,9 @@ def reuse(mapped):
         if same:
             port = f"reuse{len(input_ports) + len(extra)}"
             extra.append((port, "cut", net, sorted(same), 0))
+            # Later proofs whose cones hold this net read it as the base net it was proven equal to.
+            ports[port] = extra[-1]
+            values[port] = found
             del outputs[net]
             aliases[net] = port
     live = set()

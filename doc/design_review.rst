@@ -119,9 +119,9 @@ First review
        with the base arbiter's rule, with a win that does not hold the pipeline, and
        with the win at the ninth loss.
 
-       Respin build (``make respin``): change A on the routed base bank takes 29 spare
-       cells (3 flops, 26 gates), and its paths into ``hold`` meet setup by 0.203 ns at
-       the slow corner on the extracted routing (0.189 ns at the placement estimate
+       Respin build (``make respin``): change A on the routed base bank takes 25 spare
+       cells (3 flops, 22 gates), and its paths into ``hold`` meet setup by 0.103 ns at
+       the slow corner on the extracted routing (0.032 ns at the placement estimate
        before routing). The respin netlist is proved equal to the synthesized patched
        RTL by the sign-off's equivalence check.
 

@@ -559,7 +559,7 @@ and ``make views REVISION=respin`` writes its views.
        the base. In the respin the eighth straight loss holds the read-add-write
        pipeline in the next cycle, so the pass does not write, the partial write takes
        the port and no sum is lost. It awaits the customer's review of the traces.
-     - 29 (3 flops, 26 gates)
+     - 25 (3 flops, 22 gates)
      - nothing in any traffic, because write-backs alternate between the macro pairs
        (see below)
    * - B

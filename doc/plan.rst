@@ -982,13 +982,14 @@ script on the routed base database, proved equivalent to the patched RTL.
      - spare cells
      - limit
    * - A
-     - The write arbiter's request and grant nets, the registered ``hold`` of the
+     - The write arbiter's request and grant nets, which synthesis keeps by keeping
+       the arbiter a module of its own, the registered ``hold`` of the
        read-add-write pipeline, and the spare groups in the strip. The change adds a
        loss counter of three flops that clears when the ingress head is written. The
        eighth straight loss is ORed into the D input of the ``hold`` flop, so the
        pipeline holds in the next cycle, the sum stage does not write, and the head
        takes the port. ``hold`` still comes straight from its flop.
-     - 3 flops and 26 gates
+     - 3 flops and 22 gates
      - 30
    * - B
      - The registered infinity-or-NaN flag of each lane at the adder's last stage,

@@ -591,18 +591,5 @@ proc balance_port_leaves {} {
   puts "cts: $moved port register leaves moved"
 }
 
-# HOLD MARGIN
-# Routing took up to 60 ps of hold from the top's scan hops, and the ECO stage's repair of 2,084
-# endpoints on the routed top left 179 routing violations in the centre column. The top
-# therefore repairs hold here to 25 ps, on the placement estimate, before any wire is drawn.
-rename repair_timing repair_timing_placed
-proc repair_timing {args} {
-  set position [lsearch -exact $args -hold_margin]
-  if {"-hold" in $args && $position >= 0} {
-    set args [lreplace $args $position+1 $position+1 25]
-  }
-  repair_timing_placed {*}$args
-}
-
 source flow/clock_leaves.tcl
 source flow/cts.tcl

@@ -503,12 +503,37 @@ proc refeed_late_registers {} {
 # The ECO's detailed route can stop with DRT-1231 (a pin without an access point) on a net that
 # no change touched, as it did on the clean build's scan enable. That net loses its wires as well,
 # and the route runs again.
+#
+# A route can also end with violations where hold buffers crowd the centre column (179 shorts
+# after the first round of the mended top, on 234 nets). The signal nets named in the report
+# lose their wires and are routed again, at most twice, before the violations count.
 rename detailed_route detailed_route_once
 proc detailed_route {args} {
   set block [ord::get_db_block]
+  set report [lindex $args [lsearch -exact $args -output_drc]+1]
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {tee -variable ::eco_route_output [list detailed_route_once {*}$args]} message]} {
-      return
+      set nets {}
+      if {[lsearch -exact $args -output_drc] >= 0 && [file exists $report]} {
+        set file [open $report]
+        foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+          set net [$block findNet [string map {\\ {}} $name]]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set nets [$net getName] $net
+          }
+        }
+        close $file
+      }
+      if {[dict size $nets] == 0 || $attempt == 3} {
+        return
+      }
+      global_route -start_incremental
+      dict for {name net} $nets {
+        odb::dbWire_destroy [$net getWire]
+      }
+      global_route -end_incremental
+      puts "eco: [dict size $nets] nets with routing violations lose their wires and are routed again"
+      continue
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $::eco_route_output]
     if {$attempt == 3 || [llength $pins] == 0} {

@@ -679,8 +679,23 @@ proc later_round {round} {
   return changed
 }
 
+# FIRST ROUND HOLD MARGIN
+# The first round repairs hold on the routed top to 5 ps, not the partitions' 15 ps: at 15 ps
+# the mended top took 2,925 buffers there, and its route stopped at 179 violations on M2 in
+# the centre column, where rerouting the nets did not help. The later rounds, on extracted
+# routing, take hold to 15 ps.
 if {![info exists ::env(ECO_ROUND)]} {
+  rename repair_timing repair_timing_first
+  proc repair_timing {args} {
+    set position [lsearch -exact $args -hold_margin]
+    if {"-hold" in $args && $position >= 0} {
+      set args [lreplace $args $position+1 $position+1 5]
+    }
+    repair_timing_first {*}$args
+  }
   source flow/eco.tcl
+  rename repair_timing {}
+  rename repair_timing_first repair_timing
   file delete {*}[glob -nocomplain $build_dir/8_eco_round*.status]
   for {set round 2} {$round <= 5} {incr round} {
     exec env ECO_ROUND=$round openroad -exit -no_init -threads $::env(THREADS) flow/eco_top.tcl >@ stdout 2>@ stderr

@@ -2,48 +2,48 @@ name,figure,value
 rsq_bank,bench_beats_per_cycle,3.565
 rsq_bank,bench_cycles,2298
 rsq_bank,bench_idle_cycles,4166
-rsq_bank,bench_idle_end_ns,5470
-rsq_bank,bench_idle_start_ns,570
-rsq_bank,bench_workload_end_ns,2922.9
-rsq_bank,bench_workload_start_ns,221.3
-rsq_bank,cell_area_um2,3124.09
-rsq_bank,core_area_um2,7899.44
-rsq_bank,die_area_um2,8288.44
+rsq_bank,bench_idle_end_ns,5550
+rsq_bank,bench_idle_start_ns,650
+rsq_bank,bench_workload_end_ns,3007.6
+rsq_bank,bench_workload_start_ns,306
+rsq_bank,cell_area_um2,3149.75
+rsq_bank,core_area_um2,7949.6
+rsq_bank,die_area_um2,8339.76
 rsq_bank,excepted_endpoints,0
 rsq_bank,exceptions,2
-rsq_bank,hold_slack_ns,0.005671
+rsq_bank,hold_slack_ns,0.006888
 rsq_bank,period_ns,1.176
-rsq_bank,power_mw,35.1335
-rsq_bank,setup_slack_ns,0.032416
-rsq_bank,synth_cells,15842
-rsq_bank,timed_endpoints,14544
-rsq_bank,wire_length_um,95446.1
+rsq_bank,power_mw,34.1368
+rsq_bank,setup_slack_ns,0.040032
+rsq_bank,synth_cells,16035
+rsq_bank,timed_endpoints,14628
+rsq_bank,wire_length_um,95304.3
 rsq_bank_respin,bench_beats_per_cycle,3.565
 rsq_bank_respin,bench_cycles,2298
 rsq_bank_respin,bench_idle_cycles,4166
-rsq_bank_respin,bench_idle_end_ns,5470
-rsq_bank_respin,bench_idle_start_ns,570
-rsq_bank_respin,bench_workload_end_ns,2922.9
-rsq_bank_respin,bench_workload_start_ns,221.3
-rsq_bank_respin,cell_area_um2,3124.09
-rsq_bank_respin,core_area_um2,7899.44
-rsq_bank_respin,die_area_um2,8288.44
+rsq_bank_respin,bench_idle_end_ns,5550
+rsq_bank_respin,bench_idle_start_ns,650
+rsq_bank_respin,bench_workload_end_ns,3007.6
+rsq_bank_respin,bench_workload_start_ns,306
+rsq_bank_respin,cell_area_um2,3149.75
+rsq_bank_respin,core_area_um2,7949.6
+rsq_bank_respin,die_area_um2,8339.76
 rsq_bank_respin,excepted_endpoints,0
 rsq_bank_respin,exceptions,2
-rsq_bank_respin,hold_slack_ns,0.005614
+rsq_bank_respin,hold_slack_ns,0.006838
 rsq_bank_respin,period_ns,1.176
-rsq_bank_respin,power_mw,35.1356
-rsq_bank_respin,setup_slack_ns,0.032215
-rsq_bank_respin,synth_cells,15832
-rsq_bank_respin,timed_endpoints,14554
-rsq_bank_respin,wire_length_um,96068.9
+rsq_bank_respin,power_mw,34.1401
+rsq_bank_respin,setup_slack_ns,0.038737
+rsq_bank_respin,synth_cells,16033
+rsq_bank_respin,timed_endpoints,14638
+rsq_bank_respin,wire_length_um,95841
 rsq_seq,bench_beats_per_cycle,3.565
 rsq_seq,bench_cycles,2298
 rsq_seq,bench_idle_cycles,4166
-rsq_seq,bench_idle_end_ns,5470
-rsq_seq,bench_idle_start_ns,570
-rsq_seq,bench_workload_end_ns,2922.9
-rsq_seq,bench_workload_start_ns,221.3
+rsq_seq,bench_idle_end_ns,5550
+rsq_seq,bench_idle_start_ns,650
+rsq_seq,bench_workload_end_ns,3007.6
+rsq_seq,bench_workload_start_ns,306
 rsq_seq,cell_area_um2,4217.5
 rsq_seq,core_area_um2,7904.46
 rsq_seq,die_area_um2,8293.57
@@ -51,7 +51,7 @@ rsq_seq,excepted_endpoints,0
 rsq_seq,exceptions,2
 rsq_seq,hold_slack_ns,0.011689
 rsq_seq,period_ns,1.176
-rsq_seq,power_mw,8.26746
+rsq_seq,power_mw,7.98112
 rsq_seq,setup_slack_ns,0.028446
 rsq_seq,synth_cells,17959
 rsq_seq,timed_endpoints,22066

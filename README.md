@@ -19,65 +19,51 @@ Run records are in [runs/](runs/README.md).
 
 ## Targets and results
 
-Figures come from one `make signoff THREADS=6 TOP_THREADS=10` in a clean clone of commit
-55276e3 (runs/2026-12-24-release.rst): every level built by `make` (the partitions and the
-top at the stage keys of the clean build of runs/2026-12-24-clean-build.rst, the top's ECO
-stage from runs/2026-12-24-top-signoff.rst) and judged by `signoff run signoff/NAME.toml
---record`, then the respin built and judged in the same invocation, followed by
-`signoff run --release` at each of the six configurations. Setup and hold are the func
-mode's.
+The RTL was mended after release 1.0 (a region posted again read before its write-back,
+the APB read data and `CORE_STATUS[0]` across a short core reset), so every level was built
+again from synthesis (runs/2026-12-25-mends.rst). Bank, sequencer and respin bank figures
+come from `signoff run signoff/NAME.toml --record` on the databases that `make` built at
+6c3a5aa (`THREADS=6`), the bank's respin from `make respin`. The top of the mended RTL
+has no final database yet: its ECO stage stops on routing violations (see Status). The top's figures below are release 1.0's, at 55276e3 before the mends
+(runs/2026-12-24-release.rst), and are marked so. Setup and hold are the func mode's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.176 ns, 35 ps uncertainty | bank +0.0324 ns, sequencer +0.0284 ns, top +0.0039 ns | `signoff run` per level |
-| hold at FF | 8 ps uncertainty | bank +0.0057 ns, sequencer +0.0117 ns, top +0.0150 ns | `signoff run` per level |
-| sign-off verdict, base | SIGNOFF PASS | bank, sequencer and top PASS; `--release` PASS at all three in runs of their own | `signoff run` per level |
-| sign-off verdict, respin | SIGNOFF PASS | bank PASS (setup +0.0322 ns, hold +0.0056 ns, equivalent to the patched RTL, no instance added, removed, moved or resized; `--release` PASS); sequencer and top OPEN only on the frozen check and its placement goals, which the sign-off command refuses (`tool:` rows), so their `--release` runs fail | `signoff run signoff/LEVEL_respin.toml` |
-| outline | bank 8,130 to 8,440 um2, sequencer 8,105 to 8,410 um2, top at most 62,700 um2 | 8,288, 8,294 and 60,725 um2 | `signoff run` (goals) |
+| core clock, setup at SS 0.63 V 100 C | 1.176 ns, 35 ps uncertainty | bank +0.0400 ns, sequencer +0.0284 ns; top not built at this commit, +0.0039 ns at 55276e3 | `signoff run` per level |
+| hold at FF | 8 ps uncertainty | bank +0.0069 ns, sequencer +0.0117 ns; top not built at this commit, +0.0150 ns at 55276e3 | `signoff run` per level |
+| sign-off verdict, base | SIGNOFF PASS | bank and sequencer PASS; top not built to GDS at this commit (ECO stage, routing violations); PASS at 55276e3, `--release` too | `signoff run` per level |
+| sign-off verdict, respin | SIGNOFF PASS | bank PASS (setup +0.0387 ns, hold +0.0068 ns, equivalent to the patched RTL, no instance added, removed, moved or resized); sequencer and top not run on the new base (their respins need the top's base), and before the mends OPEN only on the frozen check that the sign-off command refuses (`tool:` rows) | `signoff run signoff/LEVEL_respin.toml` |
+| outline | bank 8,130 to 8,440 um2, sequencer 8,105 to 8,410 um2, top at most 62,700 um2 | 8,340 and 8,294 um2; top 60,725 um2 at 55276e3 | `signoff run` (goals) |
 | throughput, four interleaved chains | at least 3.5 beats/cycle | 3.565 | bench `workload`, every level's sign-off run |
-| bench at every level | all runs pass | every run passes at each level, on RTL and on the final netlists (gatesim) | `signoff run` per level |
-| mutants | 26/30 and 14/20 | bank 30/30, 20/20; sequencer 30/30, 20/20; top 27/30, 20/20 | `signoff run` per level |
-| coverage | 90% of lines and branches | bank and sequencer 100% and 100%, top 99.9% and 99.7% | `signoff run` per level |
-| port skew | 0.0588 ns at each level | bank 0.0367 ns, sequencer 0.0160 ns, top 0.0310 ns | `signoff run` per level |
-| port-register clocks, partitions against the top | within 60 ps (own check) | means within 25 ps at SS and 19 ps at FF (the top later than the partitions) | `scripts/flat_sta.tcl` |
-| flat timing | met in both modes at SS and FF | FAIL: func SS setup -0.009 ns (spine into bank 1, pending: the partitions' abstracts lack their derates in their check arcs); hold met (+0.011 ns SS, +0.002 ns FF), shift met | `scripts/flat_sta.tcl` |
-| views against sign-off | within 1 ps (own check) | bank and sequencer agree at every corner; top setup -0.0116/+0.1844/+0.2662 ns against sign-off's +0.0039/+0.1964/+0.2701 ns, since the partitions' views carry their derates in their check arcs and the abstracts do not (pending); hold agrees | `scripts/views_sta.tcl` |
-| views' check arcs against derated margins | within 1 ps (own check) | PASS at every level, slow and fast, both revisions (before 55276e3: 11.0 to 30.4 ps short on the bank's slow view, 9.3 to 47.9 ps on the top's) | `scripts/model_margins.tcl` |
-| clock-buffer and pin slew | 0.32 ns (Liberty) | met at every level; top worst 0.2863 ns at SS | `signoff run` per level |
-| utilization | bank 53%, sequencer 54% (sizing target) | bank 54.5%, sequencer 56.1% with the hold buffers of the 15 ps ECO margin; top 73.3% with the partitions | `signoff run` |
+| bench at every level | all runs pass | every run passes at the bank and the sequencer, on RTL and on the final netlists (gatesim), and in CI at the top on RTL | `signoff run` per level |
+| mutants | 26/30 and 14/20 | bank 30/30, 20/20; sequencer 30/30, 20/20; top 27/30, 20/20 (CI at 59e10e5) | `signoff run` per level |
+| coverage | 90% of lines and branches | bank and sequencer 100% and 100%, top 99.86% and 99.73% (CI at 59e10e5) | `signoff run` per level |
+| port skew | 0.0588 ns at each level | bank 0.0380 ns, sequencer 0.0160 ns; top 0.0310 ns at 55276e3 | `signoff run` per level |
+| port-register clocks, partitions against the top | within 60 ps (own check) | not run on the mended top; within 25 ps at SS and 19 ps at FF at 55276e3 | `scripts/flat_sta.tcl` |
+| flat timing | met in both modes at SS and FF | not run on the mended top (pending). The shift mode now times the registers behind clock gates; at 55276e3 it timed only the ungated ones, and func SS setup read -0.009 ns | `scripts/flat_sta.tcl` |
+| views against sign-off | within 1 ps (own check) | not run on the mended top (pending); at 55276e3 the bank and sequencer agreed at every corner and the top read setup -0.0116 ns at SS against sign-off's +0.0039 ns | `scripts/views_sta.tcl` |
+| views' check arcs against derated margins | within 1 ps (own check) | not run on the new databases; PASS at every level, both revisions, at 55276e3 | `scripts/model_margins.tcl` |
+| clock-buffer and pin slew | 0.32 ns (Liberty) | met at the bank and the sequencer; top worst 0.2863 ns at SS at 55276e3 | `signoff run` per level |
+| utilization | bank 53%, sequencer 54% (sizing target) | bank 54.5%, sequencer 56.1% with the hold buffers of the 15 ps ECO margin; top 73.3% with the partitions at 55276e3 | `signoff run` |
 | top channels | plain channels at most 12 um | 10.10 um channels, gaps 11.05 and 10.97 um beside the sequencer, no global-route overflow | `make floorplan LEVEL=rsq_top` |
-| IR drop | partition 1.5%, top 1.0%, sum 2.5% | bank 0.64%, sequencer 0.69%, top 0.77% (VDD); top plus worst partition 1.46% (VDD) | `signoff run` per level, `scripts/ir_split.py` |
-| idle power | at most 15% of full load | 3.2% (1.468 mW against 45.60 mW, final netlists with parasitics); respin 3.2% | `scripts/idle_power.py` |
-| SLVT share | at most 35% per level | bank 2.0%, sequencer 4.6%, top 2.4% of final cells | `scripts/vt_share.tcl` |
-| spare cells | 2% of cell area, a group in every 25 um square | bank 3.16%, sequencer 3.17% of placed cell area | `scripts/check_floorplan.tcl` |
-| change A / change B (respin) | at most 30 spare cells each | A 29 (3 flops, 26 gates), B 14 (1 flop, 7 gates, 6 delay inverters) on the routed base bank, no instance added, removed, moved or resized | `make respin` |
-| scan | full scan, chains shift whole | bank 2 chains (3,430 flops), sequencer 8 chains (5,173), top 8 chains (2,328 of its own, through the partitions in 2,718 cycles) on the final databases; every chain of the respin shifts whole at all three levels | `scripts/scan_shift.tcl` |
+| IR drop | partition 1.5%, top 1.0%, sum 2.5% | bank 0.71%, sequencer 0.67%; top 0.77% and top plus worst partition 1.46% at 55276e3 | `signoff run` per level, `scripts/ir_split.py` |
+| idle power | at most 15% of full load | not run on the mended top; 3.2% at 55276e3, both revisions | `scripts/idle_power.py` |
+| SLVT share | at most 35% per level | bank 2.0%, sequencer 4.6% of final cells; top 2.4% at 55276e3 | `scripts/vt_share.tcl` |
+| spare cells | 2% of cell area, a group in every 25 um square | bank 4.40%, sequencer 3.17% of placed cell area | `scripts/check_floorplan.tcl` |
+| change A / change B (respin) | at most 30 spare cells each | A 25 (3 flops, 22 gates), B 14 (1 flop, 7 gates, 6 delay inverters) on the routed base bank, no instance added, removed, moved or resized | `make respin` |
+| scan | full scan, chains shift whole | bank 2 chains (3,471 flops), sequencer 8 chains (5,173) on the final databases; the mended top not run; at 55276e3 the top's 8 chains shifted whole through the partitions | `scripts/scan_shift.tcl` |
 | layers | partitions M1 to M6, top M1 to M7 | as set in the flow | `flow/common.tcl` |
 
 ## Status
 
-Release 1.0 is made (see Release 1.0 below). The base is signed off at all three levels:
-`make signoff` at 55276e3 gave SIGNOFF PASS for the bank, the sequencer and the top, and
-`signoff run --release` passed at each of them in a run of its own on the same databases.
-The respin bank (changes A and B in metal) is signed off too, `--release` included. The
-respins of the sequencer and the top are SIGNOFF OPEN: everything passes except the frozen
-check and its four placement goals, which the sign-off command refuses because their
-databases equal their bases byte for byte (`tool:` rows in `signoff/pending`), and, at the
-top, the levels check that follows the sequencer's open verdict. Their `--release` runs
-fail on those items; `make respin_levels` compares the databases in their place.
+The mended RTL is not signed off as a whole. The bank, the sequencer and the respin bank are
+SIGNOFF PASS on the databases that `make` built for it. The top of the mended RTL
+was built through detailed routing, but its ECO stage stops: the hold repair on scan inputs takes 1,000 to 3,000 buffers, and the centre column then keeps 120 to 180 routing violations (runs/2026-12-25-mends.rst). Until a top passes, release 1.0 (55276e3, below) is the last signed-off build,
+and it holds the three faults that the mends remove.
 
-`write_timing_model` leaves the SDC's derates out of every arc it writes, and the level
-above derates delay arcs but not setup and hold arcs, so the partitions' abstracts lack
-their own 5% on-chip variation at every input check (runs/2026-12-24-model-checks.rst).
-The top was signed off on those abstracts. The hand-off views now carry the derated check
-arcs; the top timed on them misses setup by 0.0116 ns at SS, and flat timing by 0.009 ns,
-both on spine paths into the banks. A top built again on derated abstracts did not route in
-its ECO stage (1,655 violations), so the signed-off top stays as it is and this item is
-open.
-
-Of the own checks, flat timing and the top's views against sign-off fail as above; scan
-shift, the four-state runs, the SLVT share, idle power and the views' check arcs pass on
-both revisions, and the floorplan check and the IR split on the base.
+The own checks at the partitions pass (scan shift, the four-state RTL run, SLVT share, the
+floorplan check). Those that read the top (flat timing, the views against sign-off, idle
+power, the IR split, the four-state netlist run) have not run on the mended RTL.
 
 ## Release 1.0
 
@@ -119,17 +105,40 @@ partition's clk pin, at the end of an ungated feed (doc/plan.rst, wake budget).
 
 | level | cells, synthesized | cell area, final (um2) | die (um) | core (um) | utilization |
 |---|---|---|---|---|---|
-| rsq_bank | 15,842 | 3,124 | 87.21 x 95.04 | 85.05 x 92.88 | 54.5% (target 53%) |
+| rsq_bank | 16,035 | 3,150 | 87.75 x 95.04 | 85.59 x 92.88 | 54.5% (target 53%) |
 | rsq_seq | 17,959 | 4,217 | 87.26 x 95.04 | 85.10 x 92.88 | 56.1% (target 54%) |
-| rsq_top | 7,013 | 2,139 | 291.71 x 208.17 | 289.55 x 206.01 | 73.4% with the partitions |
+| rsq_top (55276e3) | 7,013 | 2,139 | 291.71 x 208.17 | 289.55 x 206.01 | 73.4% with the partitions |
 
-Cell area and utilization are the sign-off command's figures.
+Cell area and utilization are the sign-off command's figures. The bank's are those of the
+mended RTL, whose arbiter synthesis keeps as a module of its own for change A.
 
 Known open items:
 
-- The partitions' abstracts, on which the top was built and signed off, lack the
-  partitions' own derates in their setup and hold arcs (11.0 to 30.4 ps of setup, median
-  15.9 ps, on the bank at SS). Flat timing misses setup by 0.009 ns at SS on
+- The mended top has no final database. Its ECO stage stops on routing violations after
+  the hold repair of scan inputs, whose hops join registers with up to 100 ps between
+  their clocks. Stitching the top's chains by clock arrival, or a lockup latch on each hop
+  between branches, is the next step (runs/2026-12-25-mends.rst).
+- Flat timing, the views against sign-off, the views' check arcs, idle power, the IR split
+  and the four-state netlist run read the top, so they have not run on the mended RTL
+  (pending rows `flat_sta` and `views_sta`). The shift mode of flat timing now times the
+  registers behind clock gates and fails when none ends a timed path; the scan hops
+  between the levels have not yet been timed flat on a real layout.
+- The respins of the sequencer and the top need the top's base, so they were not made
+  again on the mended base.
+- `CORE_STATUS[0]` is held 24 clk cycles past the force-open window, which covers two
+  periods of the rated 100 MHz `pclk` and the synchronizer's uncertainty. A slower `pclk`
+  could miss a minimum core reset. An APB write to `DRN_CREDIT` that fails across a core
+  reset may already have changed the reload value (doc/interface.rst).
+- Hand-made mutants of the mends that survive the bench, since no port shows them within
+  the specified status lag: the status held 28 cycles instead of 24, the status starting
+  one cycle later, and the two redundant clear and set terms of `req_stale_q`; in the
+  bank, three mutants of `row_busy` that only add stall cycles. `make sim` checks
+  `row_busy` against the pipeline stages in every active cycle, but the sign-off bench
+  cannot reach inside the design, so that assertion runs only there.
+- At 55276e3 the partitions' abstracts, on which the top was built and signed off, lacked
+  the partitions' own derates in their setup and hold arcs (11.0 to 30.4 ps of setup,
+  median 15.9 ps, on the bank at SS); the abstracts still do. Flat timing missed setup by
+  0.009 ns at SS on
   `u_spine.data_q[442]` into bank 1, and the top timed on the derated views by 0.0116 ns;
   the top's sign-off passes at +0.0039 ns. Hold is met flat and on the views. A top built
   again on derated abstracts stopped in its ECO stage with 1,655 routing violations
@@ -147,8 +156,8 @@ Known open items:
 - The ECO stage's retry after DRT-1231 (destroy the named pin's net and route again) was
   exercised only on a small database built for it, since no clean build raised DRT-1231.
 - Change B delays `eco_out[0]` through six spare inverters for hold at the top's status
-  register, which leaves 0.059 ns of setup through the change at the bank's output
-  budget.
+  register, which leaves 0.108 ns of setup through the change on the mended base (slow
+  corner, extracted).
 - Utilization is over the sizing targets (bank 54.5% against 53%, sequencer 56.1% against
   54%) by the hold buffers of the 15 ps ECO margin. The locked outline goals pass.
 - Three top-level mutants survive, and no test within the specification can show them

@@ -79,9 +79,20 @@ row says `signoff`.
 | make signoff at 0c211c1, THREADS=6, TOP_THREADS=10 | all, both revisions | as at fb112b0 (cached databases); flat_sta fails, views_sta passes; 6,343 s | | | | | | | |
 | make signoff at 55276e3 (views with derated check arcs), THREADS=6, TOP_THREADS=10 | all, both revisions | bank, sequencer, top and respin bank SIGNOFF PASS; sequencer and top respins OPEN (tool: rows); flat_sta and the top's views_sta fail, model_margins passes; 7,324 s | +0.0324, +0.0284, +0.0039 | 0 | +0.0057, +0.0117, +0.0150 | | 0 | | |
 | release runs at 55276e3, --release -j 4 or 5, each in its own folder | all six | bank, sequencer, top and respin bank SIGNOFF PASS; sequencer respin SIGNOFF FAIL (frozen, goals), top respin SIGNOFF FAIL (frozen, levels, goals) | | | | | | | |
+| make at e44349f, THREADS=6, new machine | rsq_bank | routed, ECO, GDS | +0.048 | 0 | +0.009 | 0 | 0 | 3002 | 52.6% |
+| same, signoff in a folder of its own | rsq_bank | every check passes but record | +0.0455 | 0 | +0.0093 | | 0 | 3165 | |
+| make at 8ab969d, THREADS=6 (RTL as before, results as at 55276e3) | rsq_seq | routed, ECO, GDS | +0.028 | 0 | +0.012 | 0 | 0 | 4217 | 56.1% |
+| make at 6c3a5aa (arbiter kept), THREADS=6 | rsq_bank | routed, ECO, GDS | +0.031 | 0 | +0.007 | 0 | 0 | 2982 | 52.4% |
+| same, signoff --record | rsq_bank, rsq_seq | SIGNOFF PASS | +0.0400, +0.0284 | 0 | +0.0069, +0.0117 | | 0 | 3150, 4217 | 54.5%, 56.1% |
+| respin on the 6c3a5aa bank, signoff --record | rsq_bank_respin | SIGNOFF PASS (change A 25 spare cells, B 14) | +0.0387 | 0 | +0.0068 | | 0 | 3150 | 54.5% |
+| top of 5bad55f on the e44349f bank, TOP_THREADS=10 | rsq_top | routed; stopped in the ECO (sequencer gate enable) | -0.225 | -0.225 | -0.035 | 0 | 0 | | |
+| top of 0bf2180 (enable OR trees rebuilt), same bank | rsq_top | ECO third round; stopped when the bank changed | +0.002 | 0 | +0.009 | | | | |
+| top of 6c3a5aa and 7546cd0 | rsq_top | stopped in the ECO's first round (179 routing violations) | -0.064 | -0.069 | -0.060 | 0 | 179 | | |
+| top of a2ba8ef (first ECO round at 5 ps) | rsq_top | stopped in the ECO's third round (123 routing violations) | +0.025 | 0 | -0.071 | | 123 | | |
 
 Records, newest first:
 
+- [2026-12-25-mends.rst](2026-12-25-mends.rst): the RTL mends with their tests, every level built again, change A on a bank whose arbiter synthesis keeps, and the mended top stopped in its ECO stage
 - [2026-12-24-release.rst](2026-12-24-release.rst): release 1.0, the `make signoff` at 55276e3 and the `--release` runs of all six configurations
 - [2026-12-24-model-checks.rst](2026-12-24-model-checks.rst): the flat setup miss traced to views whose setup and hold arcs lack their level's derates, the derated views, and the trial top on derated abstracts
 - [2026-12-24-top-signoff.rst](2026-12-24-top-signoff.rst): the top signed off after its ECO rounds read the extraction before the SDC, the views timed against sign-off, and the release runs of all six levels

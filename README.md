@@ -23,9 +23,10 @@ The RTL was mended after release 1.0 (a region posted again read before its writ
 the APB read data and `CORE_STATUS[0]` across a short core reset), so every level was built
 again from synthesis (runs/2026-12-25-mends.rst). Bank, sequencer and respin bank figures
 come from `signoff run signoff/NAME.toml --record` on the databases that `make` built at
-6c3a5aa (`THREADS=6`), the bank's respin from `make respin`. The top of the mended RTL
-has no final database yet: its ECO stage stops on routing violations (see Status). The top's figures below are release 1.0's, at 55276e3 before the mends
-(runs/2026-12-24-release.rst), and are marked so. Setup and hold are the func mode's.
+6c3a5aa (`THREADS=6`), the bank's respin from `make respin`. The top of the mended RTL has
+no final database yet: its ECO stage stops on routing violations (see Status). The top's
+figures below are release 1.0's, at 55276e3 before the mends (runs/2026-12-24-release.rst),
+and are marked so. Setup and hold are the func mode's.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,7 +46,7 @@ has no final database yet: its ECO stage stops on routing violations (see Status
 | views' check arcs against derated margins | within 1 ps (own check) | not run on the new databases; PASS at every level, both revisions, at 55276e3 | `scripts/model_margins.tcl` |
 | clock-buffer and pin slew | 0.32 ns (Liberty) | met at the bank and the sequencer; top worst 0.2863 ns at SS at 55276e3 | `signoff run` per level |
 | utilization | bank 53%, sequencer 54% (sizing target) | bank 54.5%, sequencer 56.1% with the hold buffers of the 15 ps ECO margin; top 73.3% with the partitions at 55276e3 | `signoff run` |
-| top channels | plain channels at most 12 um | 10.10 um channels, gaps 11.05 and 10.97 um beside the sequencer, no global-route overflow | `make floorplan LEVEL=rsq_top` |
+| top channels | plain channels at most 12 um | 10.10 um channels, gaps 11.02 and 11.00 um beside the sequencer, no global-route overflow (the mended top) | `make floorplan LEVEL=rsq_top` |
 | IR drop | partition 1.5%, top 1.0%, sum 2.5% | bank 0.71%, sequencer 0.67%; top 0.77% and top plus worst partition 1.46% at 55276e3 | `signoff run` per level, `scripts/ir_split.py` |
 | idle power | at most 15% of full load | not run on the mended top; 3.2% at 55276e3, both revisions | `scripts/idle_power.py` |
 | SLVT share | at most 35% per level | bank 2.0%, sequencer 4.6% of final cells; top 2.4% at 55276e3 | `scripts/vt_share.tcl` |
@@ -57,9 +58,11 @@ has no final database yet: its ECO stage stops on routing violations (see Status
 ## Status
 
 The mended RTL is not signed off as a whole. The bank, the sequencer and the respin bank are
-SIGNOFF PASS on the databases that `make` built for it. The top of the mended RTL
-was built through detailed routing, but its ECO stage stops: the hold repair on scan inputs takes 1,000 to 3,000 buffers, and the centre column then keeps 120 to 180 routing violations (runs/2026-12-25-mends.rst). Until a top passes, release 1.0 (55276e3, below) is the last signed-off build,
-and it holds the three faults that the mends remove.
+SIGNOFF PASS on the databases that `make` built for it. The top of the mended RTL was built
+through detailed routing, but its ECO stage stops: the hold repair on scan inputs takes
+1,000 to 3,000 buffers, and the centre column then keeps 120 to 180 routing violations
+(runs/2026-12-25-mends.rst). Until a top passes, release 1.0 (55276e3, below) is the last
+signed-off build, and it holds the three faults that the mends remove.
 
 The own checks at the partitions pass (scan shift, the four-state RTL run, SLVT share, the
 floorplan check). Those that read the top (flat timing, the views against sign-off, idle

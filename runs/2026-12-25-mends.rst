@@ -145,9 +145,14 @@ The ECO stage's hold repair then dominates. Its worst endpoints are scan inputs
 are stitched by location, so a hop can join registers whose clocks differ by most of the
 spread that the ECO's late-port feeds make (-46 to +57 ps about the mean in the second
 round). Thousands of hold buffers in the centre column leave shorts on M2 at y 140 to 155
-um that a second route of the nets involved does not clear. The next step is to stitch the
-top's chains by clock arrival, or put a lockup latch on each hop between branches, so that
-the scan inputs need few hold buffers. So the mended top has no final database, and no
+um that a second route of the nets involved does not clear. The worst hold path at global route
+shows where the spread comes from: ``u_regs.beats_drained[25]`` to
+``u_regs.ack_rdata_q[26]/SI`` at -116.7 ps (fast corner), where the capturing register sits
+behind the local clock gate ``_10324_``, whose clock buffer the tree stage tapped 125 um away
+(``clkbuf_gate__10324_``, 152 ps from its input to its output at FF) while its scan
+neighbour hangs on an ordinary leaf at 272 ps. The next step is to tap the top's local
+gates beside them, then to stitch the top's chains by clock arrival or put a lockup latch on
+each hop between branches, so that the scan inputs need few hold buffers. So the mended top has no final database, and no
 sign-off run of it was made.
 
 What was not run

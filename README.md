@@ -118,9 +118,10 @@ mended RTL, whose arbiter synthesis keeps as a module of its own for change A.
 Known open items:
 
 - The mended top has no final database. Its ECO stage stops on routing violations after
-  the hold repair of scan inputs, whose hops join registers with up to 100 ps between
-  their clocks. Stitching the top's chains by clock arrival, or a lockup latch on each hop
-  between branches, is the next step (runs/2026-12-25-mends.rst).
+  the hold repair of scan inputs, whose hops join registers with up to 150 ps between
+  their clocks: the tree stage taps the top's local clock gates of `u_regs` 125 to 149 um
+  away. Taps beside those gates, then chains stitched by clock arrival or a lockup latch on
+  each hop between branches, are the next steps (runs/2026-12-25-mends.rst).
 - Flat timing, the views against sign-off, the views' check arcs, idle power, the IR split
   and the four-state netlist run read the top, so they have not run on the mended RTL
   (pending rows `flat_sta` and `views_sta`). The shift mode of flat timing now times the

@@ -148,7 +148,7 @@ round). Thousands of hold buffers in the centre column leave shorts on M2 at y 1
 um that a second route of the nets involved does not clear. The worst hold path at global route
 shows where the spread comes from: ``u_regs.beats_drained[25]`` to
 ``u_regs.ack_rdata_q[26]/SI`` at -116.7 ps (fast corner), where the capturing register sits
-behind the local clock gate ``_10324_``, whose clock buffer the tree stage tapped 125 um away
+behind the local clock gate ``_10324_``, whose clock buffer the tree stage tapped 126 um away
 (``clkbuf_gate__10324_``, 152 ps from its input to its output at FF) while its scan
 neighbour hangs on an ordinary leaf at 272 ps. The next step is to tap the top's local
 gates beside them, then to stitch the top's chains by clock arrival or put a lockup latch on

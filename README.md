@@ -119,7 +119,7 @@ Known open items:
 
 - The mended top has no final database. Its ECO stage stops on routing violations after
   the hold repair of scan inputs, whose hops join registers with up to 150 ps between
-  their clocks: the tree stage taps the top's local clock gates of `u_regs` 125 to 149 um
+  their clocks: the tree stage taps the top's local clock gates of `u_regs` 126 and 149 um
   away. Taps beside those gates, then chains stitched by clock arrival or a lockup latch on
   each hop between branches, are the next steps (runs/2026-12-25-mends.rst).
 - Flat timing, the views against sign-off, the views' check arcs, idle power, the IR split

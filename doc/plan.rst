@@ -641,6 +641,11 @@ sequencer, then through its share of the top's flops, and leaves at ``scan_out[k
   always-on flops, and chain 7 ends with the ``pclk`` flops. A ``DLLx1``, clocked by
   the branch before it, stands at each change of branch. Every chain gets the same
   number of top flops.
+- Once the top's clock tree is built, each run of top flops between two lockup latches
+  is stitched again: its flops are grouped by the leaf net that clocks them, the groups
+  go in order of falling mean clock arrival, and each group keeps its column order. A
+  hop then captures no later than it launches, up to the spread within one leaf, so the
+  scan inputs need few hold buffers.
 - The two stages of a synchronizer stay together, first stage ahead, so no chain
   ends on a first stage.
 - In the shift mode both clocks run at 10 ns from the tester in phase, and the shift

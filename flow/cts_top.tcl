@@ -48,6 +48,8 @@ proc clock_tree_synthesis {args} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   split_clock_leaves [slow_clock_sinks 55] BUFx4_ASAP7_75t_L
+  estimate_parasitics -placement
+  order_chains_by_arrival
 }
 
 # REPEATERS
@@ -589,6 +591,213 @@ proc balance_port_leaves {} {
       $name [llength $offsets] $offset [$best getName] $landed $target]
   }
   puts "cts: $moved port register leaves moved"
+}
+
+# SCAN ORDER BY CLOCK ARRIVAL
+# The scan stage stitches the top's flops by place, before the tree exists. On the routed top
+# of the mended RTL, 1,009 of 2,335 scan hops captured up to 20 ps after their launch, and a
+# direct QN-to-SI hop then has about 22 ps of hold at the fast corner less that skew, so the
+# ECO's 15 ps hold margin took a buffer on most of them (2,925 in one round) and their routes
+# crowded the centre column. Each run of flops between two lockup latches (one clock branch)
+# is stitched again here: its flops are grouped by the leaf net that clocks them, groups go in
+# order of falling mean arrival, and each group keeps the place order that the scan stage gave
+# it. A hop then captures no later than it launches, up to the spread of one leaf. The runs,
+# their lockup latches and the chain ends stay as the scan stage made them; a synchronizer's
+# two stages stay together, first stage ahead.
+proc scan_successor {net depth} {
+  if {$depth > 8} {
+    return {}
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      lappend found [list flop $iterm]
+    } elseif {[string match DLL* $master] && [string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
+      lappend found [list lockup $iterm]
+    } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      dict set ::scan_hop_buffers [$inst getName] 1
+      if {[llength [lsearch -all -inline [lmap bterm [$output getBTerms] {$bterm getName}] scan_out*]] > 0} {
+        lappend found [list exit $iterm]
+      } else {
+        foreach next [scan_successor $output [expr {$depth + 1}]] {
+          lappend found $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc scan_output_net {inst} {
+  set pin [$inst findITerm [expr {[$inst findITerm QN] ne "NULL" ? "QN" : "Q"}]]
+  if {[$pin getNet] eq "NULL"} {
+    error "scan element [$inst getName] has no output net"
+  }
+  return [$pin getNet]
+}
+
+# Buffers that the walk passed on the scan hops and that drive nothing after the stitching.
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach name [dict keys $::scan_hop_buffers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      dict unset ::scan_hop_buffers $name
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+proc later_captures {hops} {
+  set count 0
+  foreach {launch capture} $hops {
+    set a [get_property [sta_pin [$launch findITerm CLK]] arrival_max_rise]
+    set b [get_property [sta_pin [$capture findITerm CLK]] arrival_max_rise]
+    if {$b > $a + 1.0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc order_chains_by_arrival {} {
+  set block [ord::get_db_block]
+  set seq [$block findInst u_seq]
+  set ::scan_hop_buffers [dict create]
+  set total_before 0
+  set total_after 0
+  for {set chain 0} {[$seq findITerm "scan_out\[$chain\]"] ne "NULL"} {incr chain} {
+    set net [[$seq findITerm "scan_out\[$chain\]"] getNet]
+    # Each run is kept with the net that feeds its first flop now, so that repeaters ahead of
+    # it (a partition's hop) stay, and with the pin that its last flop feeds.
+    set runs {}
+    set run {}
+    while {1} {
+      set next [scan_successor $net 0]
+      if {[llength $next] != 1} {
+        error "chain $chain: [llength $next] scan loads on [$net getName], expected one"
+      }
+      lassign [lindex $next 0] kind iterm
+      if {$kind eq "flop"} {
+        if {[lsearch -exact $run [$iterm getInst]] >= 0} {
+          error "chain $chain loops at [[$iterm getInst] getName]"
+        }
+        if {[llength $run] == 0} {
+          set entry [$iterm getNet]
+        }
+        lappend run [$iterm getInst]
+        set net [scan_output_net [$iterm getInst]]
+        continue
+      }
+      if {[llength $run] > 0} {
+        lappend runs [list $entry $run $iterm]
+      }
+      set run {}
+      if {$kind eq "exit"} {
+        break
+      }
+      set net [scan_output_net [$iterm getInst]]
+    }
+
+    set flop_count 0
+    set before 0
+    set after 0
+    foreach item $runs {
+      lassign $item entry run terminal
+      incr flop_count [llength $run]
+      set hops {}
+      for {set i 1} {$i < [llength $run]} {incr i} {
+        lappend hops [lindex $run [expr {$i - 1}]] [lindex $run $i]
+      }
+      incr before [later_captures $hops]
+
+      # Units: a synchronizer's first stage with the second stage that follows it.
+      set units {}
+      for {set i 0} {$i < [llength $run]} {incr i} {
+        set inst [lindex $run $i]
+        set name [$inst getName]
+        if {[string match *.stage1* $name]} {
+          set second [lindex $run [expr {$i + 1}]]
+          if {$second eq "" || [$second getName] ne [string map {.stage1 .stage2} $name]} {
+            error "chain $chain: synchronizer stage $name is not followed by its second stage"
+          }
+          lappend units [list $inst $second]
+          incr i
+        } else {
+          lappend units [list $inst]
+        }
+      }
+
+      # Groups by the leaf net of each unit's first flop, in order of falling mean arrival.
+      set groups [dict create]
+      set sums [dict create]
+      foreach unit $units {
+        set clock_pin [[lindex $unit 0] findITerm CLK]
+        set leaf [[$clock_pin getNet] getName]
+        dict lappend groups $leaf $unit
+        dict set sums $leaf [expr {([dict exists $sums $leaf] ? [dict get $sums $leaf] : 0.0) + \
+          [get_property [sta_pin $clock_pin] arrival_max_rise]}]
+      }
+      set keyed {}
+      dict for {leaf members} $groups {
+        lappend keyed [list [expr {[dict get $sums $leaf] / [llength $members]}] $leaf]
+      }
+      set order {}
+      foreach entry_key [lsort -real -decreasing -index 0 $keyed] {
+        foreach unit [dict get $groups [lindex $entry_key 1]] {
+          lappend order {*}$unit
+        }
+      }
+
+      set previous $entry
+      foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [scan_output_net $inst]
+      }
+      $terminal disconnect
+      $terminal connect $previous
+
+      set hops {}
+      for {set i 1} {$i < [llength $order]} {incr i} {
+        lappend hops [lindex $order [expr {$i - 1}]] [lindex $order $i]
+      }
+      incr after [later_captures $hops]
+    }
+    puts "cts: chain $chain, $flop_count top flops in [llength $runs] runs: hops that capture later than they launch $before before and $after after ordering by arrival"
+    incr total_before $before
+    incr total_after $after
+  }
+  puts "cts: [remove_unloaded_buffers] buffers left without loads removed from the scan hops"
+  puts "cts: scan hops that capture later than they launch: $total_before before, $total_after after ordering by arrival"
+  global_connect
 }
 
 source flow/clock_leaves.tcl

@@ -258,9 +258,61 @@ proc mean_arrival {iterms} {
 }
 
 # The top datapath's gate goes first, against the mean of the ungated registers, since its
-# registers are most of the top's. Other gates take a tap within 150 um, and a gate more than
-# 15 um from its tap gets a buffer of its own beside it: two gates tapped 90 um away read 151 ps
-# of clock slew.
+# registers are most of the top's. Other gates take a tap within 60 um (150 um where none is
+# nearer), and a gate more than 15 um from its tap gets a buffer of its own beside it: two gates
+# tapped 90 um away read 151 ps of clock slew. A gate whose taps within reach all land early gets BUFx4 delay buffers (25 ps
+# each at the slow corner) ahead of its own buffer. With a reach of 150 um, the two south-band
+# gates of u_regs were tapped 126 and 149 um away from the tree north of the sequencer, and the
+# routed wire round the sequencer put one of their port registers 61 ps after the mean.
+# Distance in um from a tap's driver to a pin.
+proc tap_distance {taps net iterm} {
+  lassign [pin_xy $iterm] x y
+  foreach tap $taps {
+    if {[lindex $tap 0] eq $net} {
+      return [ord::dbu_to_microns [expr {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)}]]
+    }
+  }
+  return 0.0
+}
+
+# For a local gate: the tap within reach that, with 0.3 ps for each um of wire, the gate's own
+# buffer where the tap is over 15 um away (or wherever delay is added) and up to twelve BUFx4
+# delay buffers of 25 ps, lands nearest the target. Ties go to fewer buffers. Returns the net,
+# the arrival, the distance, whether buffers stand and how many delay buffers, or an empty net.
+proc padded_tap {taps iterm target reach} {
+  global buffer_delay delay_step
+  lassign [pin_xy $iterm] x y
+  set best [list "" 0.0 0.0 0 0]
+  set best_error 1e9
+  set best_count 99
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    if {$distance > $reach} {
+      continue
+    }
+    set base [expr {$arrival + 0.3 * $distance}]
+    set options {}
+    if {$distance <= 15.0} {
+      lappend options [list $base 0 0]
+    }
+    set buffered [expr {$base + $buffer_delay}]
+    set delays [expr {$buffered < $target ? min(12, int(round(($target - $buffered) / $delay_step))) : 0}]
+    lappend options [list [expr {$buffered + $delays * $delay_step}] 1 $delays]
+    foreach option $options {
+      lassign $option landed use count
+      set error [expr {abs($landed - $target)}]
+      set buffers [expr {$use + $count}]
+      if {$error < $best_error - 1.0 || (abs($error - $best_error) <= 1.0 && $buffers < $best_count)} {
+        set best [list $net $landed $distance $use $count]
+        set best_error $error
+        set best_count $buffers
+      }
+    }
+  }
+  return $best
+}
+
 proc tap_local_gates {} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
@@ -274,7 +326,9 @@ proc tap_local_gates {} {
   }
   set top_gate [$block findInst u_icg_top.u_cell]
   set gates [concat [list $top_gate] [lsearch -all -inline -not -exact $gates $top_gate]]
+  global buffer_delay delay_step
   set buffer_delay 22.0
+  set delay_step 25.0
 
   foreach inst $gates {
     set taps [register_taps]
@@ -304,34 +358,48 @@ proc tap_local_gates {} {
     set branch [expr {[mean_arrival $registers] - [get_property [sta_pin $clock_iterm] arrival_max_rise]}]
     set target [expr {$mean - $branch}]
 
-    set reach [expr {$inst eq $top_gate ? 1e9 : 150.0}]
-    lassign [nearest_tap $taps $clock_iterm $target $reach] best best_arrival
-    lassign [pin_xy $clock_iterm] x y
-    set distance 0.0
-    foreach tap $taps {
-      if {[lindex $tap 0] eq $best} {
-        set distance [ord::dbu_to_microns [expr {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)}]]
+    if {$inst eq $top_gate} {
+      lassign [nearest_tap $taps $clock_iterm $target] best best_arrival
+      set distance [tap_distance $taps $best $clock_iterm]
+      set buffered [expr {$distance > 15.0}]
+      if {$buffered} {
+        lassign [nearest_tap $taps $clock_iterm [expr {$target - $buffer_delay}]] best best_arrival
+        set distance [tap_distance $taps $best $clock_iterm]
+        set best_arrival [expr {$best_arrival + $buffer_delay}]
+      }
+      set delays 0
+    } else {
+      lassign [padded_tap $taps $clock_iterm $target 60.0] best best_arrival distance buffered delays
+      if {$best eq ""} {
+        lassign [padded_tap $taps $clock_iterm $target 150.0] best best_arrival distance buffered delays
+      }
+      if {$best eq ""} {
+        error "no tap on the register tree within 150 um of [$inst getName]"
       }
     }
+    lassign [pin_xy $clock_iterm] x y
     $clock_iterm disconnect
-    if {$distance > 15.0} {
-      lassign [nearest_tap $taps $clock_iterm [expr {$target - $buffer_delay}] $reach] best best_arrival
+    if {$buffered} {
+      set feed $best
       set name clkbuf_gate_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-      set output [odb::dbNet_create $block ${name}_net]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $best
-      [$buffer findITerm Y] connect $output
-      $clock_iterm connect $output
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set best_arrival [expr {$best_arrival + $buffer_delay}]
+      for {set index 0} {$index <= $delays} {incr index} {
+        set buffer_name [expr {$index < $delays ? "${name}_delay_$index" : $name}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $buffer_name]
+        set output [odb::dbNet_create $block ${buffer_name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set feed $output
+      }
+      $clock_iterm connect $feed
     } else {
       $clock_iterm connect $best
     }
     estimate_parasitics -placement
-    puts [format "cts: gate %s (%d registers, branch %.0f ps) moved to %s at %.0f ps, target %.0f ps, %.0f um away" \
-      [$inst getName] [llength $registers] $branch [$best getName] $best_arrival $target $distance]
+    puts [format "cts: gate %s (%d registers, branch %.0f ps) moved to %s at %.0f ps with %d delay buffers, target %.0f ps, %.0f um away" \
+      [$inst getName] [llength $registers] $branch [$best getName] $best_arrival $delays $target $distance]
   }
 }
 
@@ -603,7 +671,8 @@ proc balance_port_leaves {} {
 # order of falling mean arrival, and each group keeps the place order that the scan stage gave
 # it. A hop then captures no later than it launches, up to the spread of one leaf. The runs,
 # their lockup latches and the chain ends stay as the scan stage made them; a synchronizer's
-# two stages stay together, first stage ahead.
+# two stages stay together, first stage ahead. The flop that drives scan_out stays last: with
+# the earliest group there, scan_out[7] missed output hold in the shift mode by 30 ps.
 proc scan_successor {net depth} {
   if {$depth > 8} {
     return {}
@@ -716,7 +785,7 @@ proc order_chains_by_arrival {} {
         continue
       }
       if {[llength $run] > 0} {
-        lappend runs [list $entry $run $iterm]
+        lappend runs [list $entry $run $iterm $kind]
       }
       set run {}
       if {$kind eq "exit"} {
@@ -729,7 +798,7 @@ proc order_chains_by_arrival {} {
     set before 0
     set after 0
     foreach item $runs {
-      lassign $item entry run terminal
+      lassign $item entry run terminal kind
       incr flop_count [llength $run]
       set hops {}
       for {set i 1} {$i < [llength $run]} {incr i} {
@@ -754,6 +823,14 @@ proc order_chains_by_arrival {} {
         }
       }
 
+      # The chain's last unit drives scan_out, whose output hold the tree stage balanced as a
+      # port register's, so it stays last.
+      set last_unit {}
+      if {$kind eq "exit"} {
+        set last_unit [lindex $units end]
+        set units [lrange $units 0 end-1]
+      }
+
       # Groups by the leaf net of each unit's first flop, in order of falling mean arrival.
       set groups [dict create]
       set sums [dict create]
@@ -775,6 +852,7 @@ proc order_chains_by_arrival {} {
         }
       }
 
+      lappend order {*}$last_unit
       set previous $entry
       foreach inst $order {
         set si [$inst findITerm SI]

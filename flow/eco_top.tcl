@@ -554,6 +554,72 @@ proc detailed_route {args} {
   }
 }
 
+# DETOURED PORT REPEATERS
+# Global route can take an input port's net round a congested channel corner, and the repair
+# after it then buffers the net along the detour. On the top of bda0be5, cmd1_valid's three
+# BUFx12f ran from the west pin down the die edge and along the south band to a port buffer
+# 100 um from the pin along the channel (202 ps from the pin to that buffer's output at the slow
+# corner), and the sequencer gate's enable missed setup by 39 ps. 35 other input ports took the
+# same way, since the channels that lead from the die's east and west pins are full, so only
+# ports that start a failing path are mended. In a round that misses setup, each such port whose
+# chain of single-load repeaters is over 1.3 times, and 20 um longer than, the channel path from
+# its pin to the chain's last repeater has the other repeaters moved evenly along that path. The
+# repeaters and their masters stay; only their places and wires change.
+proc sta_iterm {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc straighten_port_repeaters {} {
+  set block [ord::get_db_block]
+  set boxes [partition_boxes]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {CLOCK POWER GROUND} || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set net [$bterm getNet]
+    set chain {}
+    set length 0
+    while {1} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1 || [llength $chain] > 16} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+        break
+      }
+      lassign [$inst getLocation] next_x next_y
+      set length [expr {$length + abs($next_x - $x) + abs($next_y - $y)}]
+      set x $next_x
+      set y $next_y
+      lappend chain $inst
+      set net [[$inst findITerm Y] getNet]
+    }
+    if {[llength $chain] < 2 || [get_property [sta_iterm [[lindex $chain 0] findITerm A]] slack_max] >= 0} {
+      continue
+    }
+    lassign [clear_path $boxes [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $x $y] path direct
+    if {$path eq {} || $length <= 1.3 * $direct || $length - $direct <= 20000} {
+      continue
+    }
+    set count [llength $chain]
+    for {set index 0} {$index < $count - 1} {incr index} {
+      lassign [path_point $path [expr {$direct * ($index + 1) / $count}]] point_x point_y
+      [lindex $chain $index] setLocation [expr {int($point_x)}] [expr {int($point_y)}]
+      [lindex $chain $index] setPlacementStatus PLACED
+    }
+    puts [format "eco: %s's %d repeaters ran %.0f um to their last; %d moved along a %.0f um channel path" \
+      [$bterm getName] $count [ord::dbu_to_microns $length] [expr {$count - 1}] [ord::dbu_to_microns $direct]]
+    incr moved
+  }
+  puts "eco: $moved input ports with detoured repeaters"
+  return $moved
+}
+
 # LATER ROUNDS
 # The first round times its repeaters and hold buffers on estimates, and a trial with repeaters
 # alone ended 4 ps short of hold after routing. The routed result is extracted again, and late
@@ -628,6 +694,7 @@ proc later_round {round} {
       puts "eco: [repeat_slew_misses $electrical] nets with slew misses repeated"
     }
     if {$wns < 0} {
+      straighten_port_repeaters
       repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     }
     unset_dont_use {HB*_ASAP7_75t_L}

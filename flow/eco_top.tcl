@@ -636,33 +636,11 @@ proc straighten_port_repeaters {} {
 # alone and -4.5 ps with both corners loaded.
 # A round's session ends in its status file: changed (saved, another round follows), met or
 # unmet (nothing saved, the rounds end).
-proc later_round {round} {
-  global build_dir env
-  set previous [lindex {- - first second third fourth} $round]
+# Each round notes every instance's master and place and every net's pins before its edits,
+# and routes again only the nets whose pins changed or moved.
+proc take_snapshot {} {
+  global masters_before places_before pins_before
   set block [ord::get_db_block]
-  # The first round's hold margin (flow/eco.tcl).
-  set hold_margin 15
-
-  set env(EXTRACT_ODB) $build_dir/8_eco.odb
-  set env(EXTRACT_SPEF) $build_dir/8_eco_$previous.spef
-  exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl > $build_dir/8_eco_${previous}_extract.log 2>@1
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/8_eco_$previous.spef
-  }
-  read_built_sdc
-  foreach clock {clk pclk} {
-    puts "eco: port delays of $clock count from [get_full_name [lindex [at_mean_arrival $clock] end]]"
-  }
-  lassign [timing_summary "$previous round"] wns tns hold
-  set arrivals [dict values [port_register_arrivals]]
-  set mean [register_mean]
-  puts [format "eco: port registers from %.1f to %.1f ps about the mean of all registers" \
-    [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
-  set electrical $build_dir/8_eco_${previous}_electrical.rpt
-  report_check_types -max_slew -max_capacitance -violators > $electrical
-  set slew_misses [sta::max_slew_violation_count]
-  puts "eco: $slew_misses slew misses after the $previous round"
-
   set masters_before [dict create]
   set places_before [dict create]
   foreach inst [$block getInsts] {
@@ -675,32 +653,11 @@ proc later_round {round} {
       dict set pins_before [$net getName] [pins_of $net]
     }
   }
-  set late [expr {$round == 2 ? [dict size [late_port_registers]] : 0}]
-  if {$late == 0 && $wns >= 0 && $hold >= 1e-3 * $hold_margin && $slew_misses == 0} {
-    puts "eco: the $previous round meets setup, hold and slew and has no late port registers, so round $round changes nothing"
-    return met
-  }
-  if {$round == 5} {
-    puts "eco: the fourth round leaves setup WNS [format %.3f $wns] ns, hold WNS [format %.3f $hold] ns and $slew_misses slew misses"
-    return unmet
-  }
+}
 
-  remove_fillers
-  global_route -start_incremental
-  if {$late > 0} {
-    refeed_late_registers
-  } else {
-    if {$slew_misses > 0} {
-      puts "eco: [repeat_slew_misses $electrical] nets with slew misses repeated"
-    }
-    if {$wns < 0} {
-      straighten_port_repeaters
-      repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-    }
-    unset_dont_use {HB*_ASAP7_75t_L}
-    repair_timing -hold -hold_margin $hold_margin
-    set_dont_use {HB*_ASAP7_75t_L}
-  }
+proc route_changes {round} {
+  global masters_before places_before pins_before build_dir
+  set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before [$inst getName]]} {
       $inst setPlacementStatus LOCKED
@@ -743,6 +700,151 @@ proc later_round {round} {
     error "round $round leaves $violations routing violations or unrouted nets; see 8_eco_round${round}_drc.rpt"
   }
   save_checkpoint 8_eco
+}
+
+proc later_round {round} {
+  global build_dir env
+  set previous [lindex {- - first second third fourth} $round]
+  set block [ord::get_db_block]
+  # The first round's hold margin (flow/eco.tcl).
+  set hold_margin 15
+
+  set env(EXTRACT_ODB) $build_dir/8_eco.odb
+  set env(EXTRACT_SPEF) $build_dir/8_eco_$previous.spef
+  exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl > $build_dir/8_eco_${previous}_extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/8_eco_$previous.spef
+  }
+  read_built_sdc
+  foreach clock {clk pclk} {
+    puts "eco: port delays of $clock count from [get_full_name [lindex [at_mean_arrival $clock] end]]"
+  }
+  # Flat timing counts the core ports' delays from the mean arrival of every register, the
+  # partitions' included, which lands before the top's own: on the top of bc72c31, whose rounds
+  # ended at +7 ps of hold, flat timing read -4.8 ps at FF from cmd0_valid to
+  # u_aon.cmd_taken_q. These rounds therefore hold the core input ports' paths 12 ps early.
+  set_input_delay {*}[at_mean_arrival clk] -min -12 \
+    [get_ports {pw*_valid pw*_data[*] pw*_addr[*] pw*_chain[*] cmd*_valid cmd*_data[*] drn_credit}]
+  lassign [timing_summary "$previous round"] wns tns hold
+  set arrivals [dict values [port_register_arrivals]]
+  set mean [register_mean]
+  puts [format "eco: port registers from %.1f to %.1f ps about the mean of all registers" \
+    [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+  set electrical $build_dir/8_eco_${previous}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $electrical
+  set slew_misses [sta::max_slew_violation_count]
+  puts "eco: $slew_misses slew misses after the $previous round"
+
+  take_snapshot
+  set late [expr {$round == 2 ? [dict size [late_port_registers]] : 0}]
+  if {$late == 0 && $wns >= 0 && $hold >= 1e-3 * $hold_margin && $slew_misses == 0} {
+    puts "eco: the $previous round meets setup, hold and slew and has no late port registers, so round $round changes nothing"
+    return met
+  }
+  if {$round == 5} {
+    puts "eco: the fourth round leaves setup WNS [format %.3f $wns] ns, hold WNS [format %.3f $hold] ns and $slew_misses slew misses"
+    return unmet
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {$late > 0} {
+    refeed_late_registers
+  } else {
+    if {$slew_misses > 0} {
+      puts "eco: [repeat_slew_misses $electrical] nets with slew misses repeated"
+    }
+    if {$wns < 0} {
+      straighten_port_repeaters
+      repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    }
+    unset_dont_use {HB*_ASAP7_75t_L}
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use {HB*_ASAP7_75t_L}
+  }
+  route_changes $round
+  return changed
+}
+
+# SCAN OUTPUT HOLD
+# The rounds time the func mode, in which scan_out[7] counts from the mean pclk arrival. In the
+# shift mode every scan_out port counts from the mean clk arrival (constraints/rsq_top_shift.sdc),
+# and chain 7 ends on a pclk flop, whose clock lands before that mean: on the top of bc72c31
+# sign-off read output hold -0.0119 ns at FF on scan_out[7], and this session -0.040 ns on the
+# same extraction with both corners loaded. A last session therefore reads the shift
+# constraints on a new extraction and puts HB4xp67 delay cells, one at a time and at most eight,
+# ahead of the buffer that drives each scan_out port whose hold at the fast corner is under
+# 10 ps. Their nets have no extraction until the next, so each cell is timed on its pins' load
+# alone, and the shift mode's setup at these ports has 4 ns of port budget to spare.
+proc port_hold_slack {port} {
+  set slack ""
+  foreach path_end [find_timing_paths -path_delay min -to $port -corner fast] {
+    set value [get_property $path_end slack]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+proc scan_output_round {} {
+  global build_dir env
+  set block [ord::get_db_block]
+  set env(EXTRACT_ODB) $build_dir/8_eco.odb
+  set env(EXTRACT_SPEF) $build_dir/8_eco_scan.spef
+  exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl > $build_dir/8_eco_scan_extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/8_eco_scan.spef
+  }
+  set ::clock_tree_built 1
+  read_strict_sdc constraints/rsq_top_shift.sdc
+  set_propagated_clock [all_clocks]
+  take_snapshot
+  set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+  set inserted 0
+  set started 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_out* $name]} {
+      continue
+    }
+    set port [get_ports $name]
+    set slack [port_hold_slack $port]
+    if {$slack eq ""} {
+      puts "eco: $name has no hold path that this session times in the shift mode; sign-off judges it"
+      continue
+    }
+    puts [format "eco: %s output hold %.1f ps in the shift mode at the fast corner" $name $slack]
+    set count 0
+    while {$slack < 10.0 && $count < 8} {
+      if {!$started} {
+        remove_fillers
+        global_route -start_incremental
+        set started 1
+      }
+      set driver [lindex [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set input [[$driver getInst] findITerm A]
+      set cell_name scan_hold_[regsub -all {[^A-Za-z0-9]+} $name _]_$count
+      set cell [odb::dbInst_create $block $master $cell_name]
+      set net [odb::dbNet_create $block ${cell_name}_net]
+      [$cell findITerm A] connect [$input getNet]
+      $input disconnect
+      [$cell findITerm Y] connect $net
+      $input connect $net
+      lassign [[$driver getInst] getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      incr count
+      incr inserted
+      set slack [port_hold_slack $port]
+      puts [format "eco: %s after %d delay cells: output hold %.1f ps" $name $count $slack]
+    }
+  }
+  puts "eco: $inserted delay cells ahead of the scan_out ports"
+  if {$inserted == 0} {
+    return met
+  }
+  route_changes scan
   return changed
 }
 
@@ -773,6 +875,7 @@ if {![info exists ::env(ECO_ROUND)]} {
       break
     }
   }
+  exec env ECO_ROUND=scan openroad -exit -no_init -threads $::env(THREADS) flow/eco_top.tcl >@ stdout 2>@ stderr
 } else {
   source flow/common.tcl
   source flow/corners.tcl
@@ -786,7 +889,11 @@ if {![info exists ::env(ECO_ROUND)]} {
   proc pins_of {net} {
     return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
   }
-  set status [later_round $::env(ECO_ROUND)]
+  if {$::env(ECO_ROUND) eq "scan"} {
+    set status [scan_output_round]
+  } else {
+    set status [later_round $::env(ECO_ROUND)]
+  }
   set file [open $build_dir/8_eco_round$::env(ECO_ROUND).status w]
   puts $file $status
   close $file

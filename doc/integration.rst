@@ -3,20 +3,20 @@ Hastings-RSQ integration notes
 =================================
 
 Hastings-RSQ is delivered to the chip as one hard block, ``rsq_top``, placed once in each
-of the 36 clusters. The block is 291.71 um wide and 208.17 um tall. It holds four copies
+of the 36 clusters. The block is 292.79 um wide and 208.17 um tall. It holds four copies
 of the bank partition (``u_bank0`` to ``u_bank3``) and the sequencer partition
 (``u_seq``), each hardened on its own, and the top's own logic between them: the spine
 and crossbar, the drain, the APB registers, the always-on control and the root clock
 gates. The chip sees only the top's ports, its supply straps on M7 and its views.
 
-The base is signed off. ``make signoff`` at 55276e3 (``runs/2026-12-24-release.rst``), on
-the databases first signed off at fb112b0 (``runs/2026-12-24-top-signoff.rst``), gives
-SIGNOFF PASS at the bank, the sequencer and the top, and ``signoff run --release`` passed
-at each in a run of its own. The respin bank is signed off as well; the respins of
-the sequencer and the top are SIGNOFF OPEN on the frozen check alone, which the sign-off
-command refuses for a database equal to its base. The open items at the end list what is
-missing, and every figure below names the run or file it comes from. Figures that name the
-build of ``runs/2026-12-23-closure-clean.rst`` were not measured again on the later builds.
+The base is signed off. At d0a168f (``runs/2026-12-25-top-close.rst``) the bank, the
+sequencer and the top each give SIGNOFF PASS on the databases that ``make`` built, after the
+RTL mends of ``runs/2026-12-25-mends.rst``; ``--release`` runs were not made on this base.
+The respin bank is signed off as well; the respins of the sequencer and the top are SIGNOFF
+OPEN on the frozen check and its goals, which the sign-off command refuses for a database
+equal to its base. The open items at the end list what is missing, and every figure below
+names the run or file it comes from. Figures that name an earlier run were not measured
+again on this base.
 
 Hand-off views
 ==============
@@ -89,18 +89,12 @@ netlist. Each level read in OpenSTA from its views alone (netlist, SPEF, written
 for the top, the partition models) gives the functional-mode setup WNS at SS and hold WNS
 at FF of its sign-off run to the picosecond:
 
-``make views_sta`` (``scripts/views_sta.tcl``) now repeats that comparison at every corner, and
-``make signoff`` runs it on both revisions. On the signed-off databases it first found the
-views' partition models 6.8 ps early on every clock-to-output arc, because
-``write_timing_model`` ran before timing was brought up to date; with 2a60f07 the models
-equal the abstract stage's, and the views of both revisions time as sign-off did at every
-level and corner to 0.1 ps (``runs/2026-12-24-top-signoff.rst``). From 55276e3 the views'
-setup and hold arcs carry each level's derates (see Timing models and corners), and the
-abstracts that the top's sign-off reads do not, so the top's views read setup -0.0116 /
-+0.1844 / +0.2662 ns at SS / TT / FF where sign-off reads the figures below; hold still
-agrees (``runs/2026-12-24-release.rst``). The top's signed-off base, before that change:
+``make views_sta`` (``scripts/views_sta.tcl``) repeats that comparison at every level and
+corner. The views' setup and hold arcs carry each level's derates (see Timing models and
+corners), and the abstracts that the top's sign-off reads do not; on the base of d0a168f the
+top's views still time as sign-off did at every corner (``runs/2026-12-25-top-close.rst``):
 
-.. list-table:: Functional mode from the views at fb112b0 with 2a60f07, against the sign-off run
+.. list-table:: Functional mode of the top from the views at d0a168f, against the sign-off run
    :header-rows: 1
    :widths: 22 20 20 19 19
 
@@ -110,45 +104,20 @@ agrees (``runs/2026-12-24-release.rst``). The top's signed-off base, before that
      - hold, views (ns)
      - hold, sign-off (ns)
    * - SS
-     - +0.0039
-     - +0.0039
-     - +0.0334
-     - +0.0334
+     - +0.0186
+     - +0.0186
+     - +0.0307
+     - +0.0307
    * - TT
-     - +0.1964
-     - +0.1964
-     - +0.0214
-     - +0.0214
+     - +0.1647
+     - +0.1647
+     - +0.0174
+     - +0.0174
    * - FF
-     - +0.2701
-     - +0.2701
-     - +0.0150
-     - +0.0150
-
-.. list-table:: Functional mode from the second-pass views, against the sign-off runs (``runs/signoff.csv``)
-   :header-rows: 1
-   :widths: 22 20 20 19 19
-
-   * - level
-     - setup, views (ns)
-     - setup, sign-off (ns)
-     - hold, views (ns)
-     - hold, sign-off (ns)
-   * - ``rsq_bank``
-     - +0.047
-     - +0.047
-     - +0.0014
-     - +0.0014
-   * - ``rsq_seq``
-     - +0.038
-     - +0.038
-     - -0.0018
-     - -0.0018
-   * - ``rsq_top``
-     - -0.097
-     - -0.097
-     - -0.0079
-     - -0.0079
+     - +0.2439
+     - +0.2439
+     - +0.0073
+     - +0.0073
 
 The shift mode does not agree (see Open items).
 
@@ -341,8 +310,8 @@ ports have 4.0 ns of external delay (5,965 ps left in the block). In the functio
 is not read. Each reset input has a bound of one core cycle to its synchronizer and no hold
 check.
 
-The top's sign-off run at 55276e3 (the same database as at fb112b0) meets every budget in the table: setup +0.0039 ns at SS
-and hold +0.0150 ns at FF (``runs/reports/rsq_top_signoff.txt``).
+The top's sign-off run at d0a168f meets every budget in the table: setup +0.0186 ns at SS
+and hold +0.0073 ns at FF (``runs/reports/rsq_top_signoff.txt``).
 The wake terms and the ``pw<i>_data`` hold misses of the second pass are closed.
 
 Clocks
@@ -606,21 +575,16 @@ These items are open at the time of writing. Most come from the project's README
 ``signoff/pending``. The last two were found in the views while these notes were
 written.
 
-- The top was built and signed off on partition abstracts whose setup and hold arcs lack
-  the partitions' own derates (``write_timing_model`` leaves them out). Flat timing across
-  the levels misses setup by 0.009 ns at SS on one spine path into bank 1
-  (``u_spine.data_q[442]`` to ``u_bank1/u_receive.entry[0][58]``), and the top timed on
-  the views, whose partition arcs carry the derates, by 0.0116 ns; the top's sign-off
-  passes at +0.0039 ns. Hold is met flat and on the views. These paths lie inside the
-  block, and the top's Liberty view, written on the derated partition views, gives the
-  chip its ports' arcs with the derates. A top built again on derated abstracts stopped in
-  its ECO stage with 1,655 routing violations (``runs/2026-12-24-model-checks.rst``,
-  ``signoff/pending``).
+- The top is built and signed off on partition abstracts whose setup and hold arcs lack
+  the partitions' own derates (``write_timing_model`` leaves them out). On the base of
+  d0a168f this does not show at the worst paths: flat timing across the levels meets setup
+  by 0.014 ns at SS and hold by 0.001 ns, and the top timed on the views, whose partition
+  arcs carry the derates, agrees with its sign-off at every corner
+  (``runs/2026-12-25-top-close.rst``).
 - The sequencer's and the top's respin databases equal their bases byte for byte, and the
   sign-off command refuses a frozen start that is the final layout itself. Their frozen
   checks stand in ``signoff/pending`` under ``tool:`` rows, and ``make respin_levels``
-  compares the files instead. Their ``--release`` runs fail on those rows; release 1.0 is
-  made with them open.
+  compares the files instead. Their ``--release`` runs fail on those rows.
 - Change A's turn after eight losses cannot be reached from the ports, so the bench
   checks its effects at the ports only, and the loss counter's reset survives as a
   mutant.

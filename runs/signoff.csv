@@ -59,10 +59,10 @@ rsq_seq,wire_length_um,168170
 rsq_seq_respin,bench_beats_per_cycle,3.565
 rsq_seq_respin,bench_cycles,2298
 rsq_seq_respin,bench_idle_cycles,4166
-rsq_seq_respin,bench_idle_end_ns,5470
-rsq_seq_respin,bench_idle_start_ns,570
-rsq_seq_respin,bench_workload_end_ns,2922.9
-rsq_seq_respin,bench_workload_start_ns,221.3
+rsq_seq_respin,bench_idle_end_ns,5550
+rsq_seq_respin,bench_idle_start_ns,650
+rsq_seq_respin,bench_workload_end_ns,3007.6
+rsq_seq_respin,bench_workload_start_ns,306
 rsq_seq_respin,cell_area_um2,4217.5
 rsq_seq_respin,core_area_um2,7904.46
 rsq_seq_respin,die_area_um2,8293.57
@@ -70,7 +70,7 @@ rsq_seq_respin,excepted_endpoints,0
 rsq_seq_respin,exceptions,2
 rsq_seq_respin,hold_slack_ns,0.011689
 rsq_seq_respin,period_ns,1.176
-rsq_seq_respin,power_mw,8.26746
+rsq_seq_respin,power_mw,7.98112
 rsq_seq_respin,setup_slack_ns,0.028446
 rsq_seq_respin,synth_cells,17959
 rsq_seq_respin,timed_endpoints,22066
@@ -78,40 +78,40 @@ rsq_seq_respin,wire_length_um,168170
 rsq_top,bench_beats_per_cycle,3.565
 rsq_top,bench_cycles,2298
 rsq_top,bench_idle_cycles,4166
-rsq_top,bench_idle_end_ns,5470
-rsq_top,bench_idle_start_ns,570
-rsq_top,bench_workload_end_ns,2922.9
-rsq_top,bench_workload_start_ns,221.3
-rsq_top,cell_area_um2,2105.73
-rsq_top,core_area_um2,59649.8
-rsq_top,die_area_um2,60724.9
+rsq_top,bench_idle_end_ns,5550
+rsq_top,bench_idle_start_ns,650
+rsq_top,bench_workload_end_ns,3007.6
+rsq_top,bench_workload_start_ns,306
+rsq_top,cell_area_um2,1959.97
+rsq_top,core_area_um2,59872.3
+rsq_top,die_area_um2,60949.7
 rsq_top,excepted_endpoints,416
 rsq_top,exceptions,21
-rsq_top,hold_slack_ns,0.015037
+rsq_top,hold_slack_ns,0.007275
 rsq_top,max_delays_ns,1.176
 rsq_top,period_ns,1.176
-rsq_top,power_mw,156.255
-rsq_top,setup_slack_ns,0.003902
-rsq_top,synth_cells,7013
-rsq_top,timed_endpoints,12504
-rsq_top,wire_length_um,269356
+rsq_top,power_mw,151.26
+rsq_top,setup_slack_ns,0.018588
+rsq_top,synth_cells,7028
+rsq_top,timed_endpoints,12532
+rsq_top,wire_length_um,252947
 rsq_top_respin,bench_beats_per_cycle,3.565
 rsq_top_respin,bench_cycles,2298
 rsq_top_respin,bench_idle_cycles,4166
-rsq_top_respin,bench_idle_end_ns,5470
-rsq_top_respin,bench_idle_start_ns,570
-rsq_top_respin,bench_workload_end_ns,2922.9
-rsq_top_respin,bench_workload_start_ns,221.3
-rsq_top_respin,cell_area_um2,2105.73
-rsq_top_respin,core_area_um2,59649.8
-rsq_top_respin,die_area_um2,60724.9
+rsq_top_respin,bench_idle_end_ns,5550
+rsq_top_respin,bench_idle_start_ns,650
+rsq_top_respin,bench_workload_end_ns,3007.6
+rsq_top_respin,bench_workload_start_ns,306
+rsq_top_respin,cell_area_um2,1959.97
+rsq_top_respin,core_area_um2,59872.3
+rsq_top_respin,die_area_um2,60949.7
 rsq_top_respin,excepted_endpoints,416
 rsq_top_respin,exceptions,21
-rsq_top_respin,hold_slack_ns,0.015037
+rsq_top_respin,hold_slack_ns,0.007275
 rsq_top_respin,max_delays_ns,1.176
 rsq_top_respin,period_ns,1.176
-rsq_top_respin,power_mw,156.263
-rsq_top_respin,setup_slack_ns,0.00397
-rsq_top_respin,synth_cells,7013
-rsq_top_respin,timed_endpoints,12512
-rsq_top_respin,wire_length_um,269356
+rsq_top_respin,power_mw,151.273
+rsq_top_respin,setup_slack_ns,0.018588
+rsq_top_respin,synth_cells,7028
+rsq_top_respin,timed_endpoints,12540
+rsq_top_respin,wire_length_um,252947

@@ -21,52 +21,59 @@ Run records are in [runs/](runs/README.md).
 
 The RTL was mended after release 1.0 (a region posted again read before its write-back,
 the APB read data and `CORE_STATUS[0]` across a short core reset), so every level was built
-again from synthesis (runs/2026-12-25-mends.rst). Bank, sequencer and respin bank figures
-come from `signoff run signoff/NAME.toml --record` on the databases that `make` built at
-6c3a5aa (`THREADS=6`), the bank's respin from `make respin`. The top of the mended RTL has
-no final database yet: its ECO stage stops on routing violations (see Status). The top's
-figures below are release 1.0's, at 55276e3 before the mends (runs/2026-12-24-release.rst),
-and are marked so. Setup and hold are the func mode's.
+again from synthesis (runs/2026-12-25-mends.rst, runs/2026-12-25-top-close.rst). Bank and
+sequencer figures come from the sign-off runs of `make signoff THREADS=6 TOP_THREADS=10` in
+a clean clone of bc72c31, whose partition databases are those of 6c3a5aa (that run was
+stopped after its own checks of bc72c31's top, which a later ECO stage replaced); the respin bank's from
+`signoff run signoff/rsq_bank_respin.toml --record` at 6c3a5aa; the top's from
+`signoff run signoff/rsq_top.toml --record` on the database that `make` built at d0a168f
+(`THREADS=10`, the ECO stage at 9). Own-check figures name their runs in
+runs/2026-12-25-top-close.rst. Setup and hold are the func mode's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.176 ns, 35 ps uncertainty | bank +0.0400 ns, sequencer +0.0284 ns; top not built at this commit, +0.0039 ns at 55276e3 | `signoff run` per level |
-| hold at FF | 8 ps uncertainty | bank +0.0069 ns, sequencer +0.0117 ns; top not built at this commit, +0.0150 ns at 55276e3 | `signoff run` per level |
-| sign-off verdict, base | SIGNOFF PASS | bank and sequencer PASS; top not built to GDS at this commit (ECO stage, routing violations); PASS at 55276e3, `--release` too | `signoff run` per level |
-| sign-off verdict, respin | SIGNOFF PASS | bank PASS (setup +0.0387 ns, hold +0.0068 ns, equivalent to the patched RTL, no instance added, removed, moved or resized); sequencer and top not run on the new base (their respins need the top's base), and before the mends OPEN only on the frozen check that the sign-off command refuses (`tool:` rows) | `signoff run signoff/LEVEL_respin.toml` |
-| outline | bank 8,130 to 8,440 um2, sequencer 8,105 to 8,410 um2, top at most 62,700 um2 | 8,340 and 8,294 um2; top 60,725 um2 at 55276e3 | `signoff run` (goals) |
+| core clock, setup at SS 0.63 V 100 C | 1.176 ns, 35 ps uncertainty | bank +0.0400 ns, sequencer +0.0284 ns, top +0.0186 ns | `signoff run` per level |
+| hold at FF | 8 ps uncertainty | bank +0.0069 ns, sequencer +0.0117 ns, top +0.0073 ns | `signoff run` per level |
+| sign-off verdict, base | SIGNOFF PASS | bank, sequencer and top PASS | `signoff run` per level |
+| sign-off verdict, respin | SIGNOFF PASS | bank PASS (setup +0.0387 ns, hold +0.0068 ns, equivalent to the patched RTL, no instance added, removed, moved or resized); sequencer and top OPEN only on the frozen check and its goals, which the sign-off command refuses for a database equal to its base (`tool:` rows), and the top's levels check that follows the sequencer's verdict; top respin setup +0.0186 ns, hold +0.0073 ns | `signoff run signoff/LEVEL_respin.toml` |
+| outline | bank 8,130 to 8,440 um2, sequencer 8,105 to 8,410 um2, top at most 62,700 um2 | 8,340, 8,294 and 60,950 um2 | `signoff run` (goals) |
 | throughput, four interleaved chains | at least 3.5 beats/cycle | 3.565 | bench `workload`, every level's sign-off run |
-| bench at every level | all runs pass | every run passes at the bank and the sequencer, on RTL and on the final netlists (gatesim), and in CI at the top on RTL | `signoff run` per level |
-| mutants | 26/30 and 14/20 | bank 30/30, 20/20; sequencer 30/30, 20/20; top 27/30, 20/20 (CI at 59e10e5) | `signoff run` per level |
-| coverage | 90% of lines and branches | bank and sequencer 100% and 100%, top 99.86% and 99.73% (CI at 59e10e5) | `signoff run` per level |
-| port skew | 0.0588 ns at each level | bank 0.0380 ns, sequencer 0.0160 ns; top 0.0310 ns at 55276e3 | `signoff run` per level |
-| port-register clocks, partitions against the top | within 60 ps (own check) | not run on the mended top; within 25 ps at SS and 19 ps at FF at 55276e3 | `scripts/flat_sta.tcl` |
-| flat timing | met in both modes at SS and FF | not run on the mended top (pending). The shift mode now times the registers behind clock gates; at 55276e3 it timed only the ungated ones, and func SS setup read -0.009 ns | `scripts/flat_sta.tcl` |
-| views against sign-off | within 1 ps (own check) | not run on the mended top (pending); at 55276e3 the bank and sequencer agreed at every corner and the top read setup -0.0116 ns at SS against sign-off's +0.0039 ns | `scripts/views_sta.tcl` |
-| views' check arcs against derated margins | within 1 ps (own check) | not run on the new databases; PASS at every level, both revisions, at 55276e3 | `scripts/model_margins.tcl` |
-| clock-buffer and pin slew | 0.32 ns (Liberty) | met at the bank and the sequencer; top worst 0.2863 ns at SS at 55276e3 | `signoff run` per level |
-| utilization | bank 53%, sequencer 54% (sizing target) | bank 54.5%, sequencer 56.1% with the hold buffers of the 15 ps ECO margin; top 73.3% with the partitions at 55276e3 | `signoff run` |
-| top channels | plain channels at most 12 um | 10.10 um channels, gaps 11.02 and 11.00 um beside the sequencer, no global-route overflow (the mended top) | `make floorplan LEVEL=rsq_top` |
-| IR drop | partition 1.5%, top 1.0%, sum 2.5% | bank 0.71%, sequencer 0.67%; top 0.77% and top plus worst partition 1.46% at 55276e3 | `signoff run` per level, `scripts/ir_split.py` |
-| idle power | at most 15% of full load | not run on the mended top; 3.2% at 55276e3, both revisions | `scripts/idle_power.py` |
-| SLVT share | at most 35% per level | bank 2.0%, sequencer 4.6% of final cells; top 2.4% at 55276e3 | `scripts/vt_share.tcl` |
+| bench at every level | all runs pass | every run passes at every level, on RTL and on the final netlists (gatesim) | `signoff run` per level |
+| mutants | 26/30 and 14/20 | bank 30/30, 20/20; sequencer 30/30, 20/20; top 27/30, 20/20 | `signoff run` per level |
+| coverage | 90% of lines and branches | bank and sequencer 100% and 100%, top 99.86% and 99.73% | `signoff run` per level |
+| port skew | 0.0588 ns at each level | bank 0.0380 ns, sequencer 0.0160 ns, top 0.0442 ns | `signoff run` per level |
+| port-register clocks, partitions against the top | within 60 ps (own check) | within 56 ps at SS and 36 ps at FF | `scripts/flat_sta.tcl` |
+| flat timing | met in both modes at SS and FF | met: func setup +0.014 ns (SS), hold +0.001 ns (SS) and +0.004 ns (FF); shift setup +0.895 ns, hold +0.001 ns (SS) and +0.004 ns (FF), with every register behind a clock gate timed; the respin within 1 ps of these | `scripts/flat_sta.tcl` |
+| views against sign-off | within 1 ps (own check) | agree at every level and corner in the func mode, both revisions; top setup +0.0186 ns at SS and hold +0.0073 ns at FF, as sign-off | `scripts/views_sta.tcl` |
+| views' check arcs against derated margins | within 1 ps (own check) | PASS at every level, slow and fast views, both revisions | `scripts/model_margins.tcl` |
+| clock-buffer and pin slew | 0.32 ns (Liberty) | met at every level; top worst 0.2858 ns at SS | `signoff run` per level |
+| utilization | bank 53%, sequencer 54% (sizing target) | bank 54.5%, sequencer 56.1% with the hold buffers of the 15 ps ECO margin; top 72.5% with the partitions | `signoff run` |
+| top channels | plain channels at most 12 um | 10.10 um channels, gaps 11.03 and 10.96 um beside the sequencer, no global-route overflow | `make floorplan LEVEL=rsq_top` |
+| IR drop | partition 1.5%, top 1.0%, sum 2.5% | bank 0.71%, sequencer 0.67%, top 0.69%; top plus worst partition 1.36% | `signoff run` per level, `scripts/ir_split.py` |
+| idle power | at most 15% of full load | 3.0% (1.36 of 45.21 mW, standard cells), both revisions | `scripts/idle_power.py` |
+| SLVT share | at most 35% per level | bank 2.0%, sequencer 4.6%, top 2.1% of final cells | `scripts/vt_share.tcl` |
 | spare cells | 2% of cell area, a group in every 25 um square | bank 4.40%, sequencer 3.17% of placed cell area | `scripts/check_floorplan.tcl` |
 | change A / change B (respin) | at most 30 spare cells each | A 25 (3 flops, 22 gates), B 14 (1 flop, 7 gates, 6 delay inverters) on the routed base bank, no instance added, removed, moved or resized | `make respin` |
-| scan | full scan, chains shift whole | bank 2 chains (3,471 flops), sequencer 8 chains (5,173) on the final databases; the mended top not run; at 55276e3 the top's 8 chains shifted whole through the partitions | `scripts/scan_shift.tcl` |
+| scan | full scan, chains shift whole | bank 2 chains (3,471 flops), sequencer 8 chains (5,173), and the top's 8 chains whole through the partitions, on the final databases | `scripts/scan_shift.tcl` |
 | layers | partitions M1 to M6, top M1 to M7 | as set in the flow | `flow/common.tcl` |
 
 ## Status
 
-The mended RTL is not signed off as a whole. The bank, the sequencer and the respin bank are
-SIGNOFF PASS on the databases that `make` built for it. The top of the mended RTL was built
-through detailed routing, but its ECO stage stops: the hold repair on scan inputs takes
-1,000 to 3,000 buffers, and the centre column then keeps 120 to 180 routing violations
-(runs/2026-12-25-mends.rst). Until a top passes, release 1.0 (55276e3, below) is the last
-signed-off build, and it holds the three faults that the mends remove.
+The bank, the sequencer and the top of the mended RTL are SIGNOFF PASS, and so is the respin
+bank. The top was built again from its tree stage with the top's scan chains stitched by
+clock arrival, its local clock gates tapped beside them and a last ECO session for the
+shift mode's output hold at `scan_out` (runs/2026-12-25-top-close.rst). The respins
+were made again on this base: the respin bank is SIGNOFF PASS, and the
+sequencer's and the top's respin databases equal their bases byte for byte, so their sign-off
+runs stay SIGNOFF OPEN on the frozen check and its goals, which the sign-off command refuses
+for such a database (`tool:` rows; the top's levels check follows the sequencer respin's
+verdict).
 
-The own checks at the partitions pass (scan shift, the four-state RTL run, SLVT share, the
-floorplan check). Those that read the top (flat timing, the views against sign-off, idle
-power, the IR split, the four-state netlist run) have not run on the mended RTL.
+The own checks pass on these databases and on the respin's: scan shift at every level,
+the four-state runs on RTL and on the final netlists, SLVT share, the IR split, flat
+timing in both modes, idle power, the views against sign-off and their check arcs, and
+the partitions' floorplan checks. They ran as separate commands, not as one `make signoff`,
+and no `--release` run was made on this base (runs/2026-12-25-top-close.rst).
 
 ## Release 1.0
 
@@ -110,25 +117,25 @@ partition's clk pin, at the end of an ungated feed (doc/plan.rst, wake budget).
 |---|---|---|---|---|---|
 | rsq_bank | 16,035 | 3,150 | 87.75 x 95.04 | 85.59 x 92.88 | 54.5% (target 53%) |
 | rsq_seq | 17,959 | 4,217 | 87.26 x 95.04 | 85.10 x 92.88 | 56.1% (target 54%) |
-| rsq_top (55276e3) | 7,013 | 2,139 | 291.71 x 208.17 | 289.55 x 206.01 | 73.4% with the partitions |
+| rsq_top | 7,028 | 1,960 | 292.79 x 208.17 | 290.63 x 206.01 | 72.5% with the partitions |
 
-Cell area and utilization are the sign-off command's figures. The bank's are those of the
-mended RTL, whose arbiter synthesis keeps as a module of its own for change A.
+Cell area and utilization are the sign-off command's figures, except the top's utilization:
+its cell area and the partitions' 41,447 um2 (the flow's placement figure) over its core
+area. The bank's are those of the mended RTL, whose arbiter synthesis keeps as a module of
+its own for change A.
 
 Known open items:
 
-- The mended top has no final database. Its ECO stage stops on routing violations after
-  the hold repair of scan inputs, whose hops join registers with up to 150 ps between
-  their clocks: the tree stage taps the top's local clock gates of `u_regs` 126 and 149 um
-  away. Taps beside those gates, then chains stitched by clock arrival or a lockup latch on
-  each hop between branches, are the next steps (runs/2026-12-25-mends.rst).
-- Flat timing, the views against sign-off, the views' check arcs, idle power, the IR split
-  and the four-state netlist run read the top, so they have not run on the mended RTL
-  (pending rows `flat_sta` and `views_sta`). The shift mode of flat timing now times the
-  registers behind clock gates and fails when none ends a timed path; the scan hops
-  between the levels have not yet been timed flat on a real layout.
-- The respins of the sequencer and the top need the top's base, so they were not made
-  again on the mended base.
+- The top's ECO stage at d0a168f stopped in its last session (the shift mode's output hold
+  at `scan_out`), since `scan_out[6]` has no hold path that the session times there. The
+  script was mended to leave such a port to sign-off, that session was run by hand on the
+  stage's saved database with the stage's settings, and the stage's stamp was written by
+  hand, so this database was not made by one unbroken `make` run
+  (runs/2026-12-25-top-close.rst). The ECO stage's port-repeater step, which moves
+  detoured repeaters of failing input ports onto the channel path, has not run in a build:
+  no round of the builds since it was written missed setup.
+- Flat timing meets hold by 1 ps at SS and 4 ps at FF, and its port-register clocks differ
+  by 56 ps at SS against the 60 ps limit.
 - `CORE_STATUS[0]` is held 24 clk cycles past the force-open window, which covers two
   periods of the rated 100 MHz `pclk` and the synchronizer's uncertainty. A slower `pclk`
   could miss a minimum core reset. An APB write to `DRN_CREDIT` that fails across a core
@@ -139,16 +146,14 @@ Known open items:
   bank, three mutants of `row_busy` that only add stall cycles. `make sim` checks
   `row_busy` against the pipeline stages in every active cycle, but the sign-off bench
   cannot reach inside the design, so that assertion runs only there.
-- At 55276e3 the partitions' abstracts, on which the top was built and signed off, lacked
-  the partitions' own derates in their setup and hold arcs (11.0 to 30.4 ps of setup,
-  median 15.9 ps, on the bank at SS); the abstracts still do. Flat timing missed setup by
-  0.009 ns at SS on
-  `u_spine.data_q[442]` into bank 1, and the top timed on the derated views by 0.0116 ns;
-  the top's sign-off passes at +0.0039 ns. Hold is met flat and on the views. A top built
-  again on derated abstracts stopped in its ECO stage with 1,655 routing violations
-  (runs/2026-12-24-model-checks.rst). Pending rows `flat_sta` and `views_sta`.
+- The partitions' abstracts, on which the top is built and signed off, lack the
+  partitions' own derates in their setup and hold arcs (11.0 to 30.4 ps of setup, median
+  15.9 ps, on the bank at SS, runs/2026-12-24-model-checks.rst).
+  On this base the top timed on the derated views agrees with its sign-off at every
+  corner, and flat timing meets setup by 0.014 ns at SS, so the missing derates do not
+  show at the worst paths here.
 - The respins of the sequencer and the top stay SIGNOFF OPEN on the frozen check and its
-  goals (`tool:` rows), tried again with signoff 1.6d at 55276e3.
+  goals (`tool:` rows), tried again with signoff 1.6d on this base.
 - The partitions' ECO stage and every level's finishing stage still read the SDC before the
   extraction, so their port delays count from a register chosen on the unextracted tree
   and their own reports can differ from sign-off's on port paths (the top's finishing

@@ -89,9 +89,16 @@ row says `signoff`.
 | top of 0bf2180 (enable OR trees rebuilt), same bank | rsq_top | ECO third round; stopped when the bank changed | +0.002 | 0 | +0.009 | | | | |
 | top of 6c3a5aa and 7546cd0 | rsq_top | stopped in the ECO's first round (179 routing violations) | -0.064 | -0.069 | -0.060 | 0 | 179 | | |
 | top of a2ba8ef (first ECO round at 5 ps) | rsq_top | stopped in the ECO's third round (123 routing violations) | +0.025 | 0 | -0.071 | | 123 | | |
+| top of bda0be5 (scan order by arrival), TOP_THREADS=10 | rsq_top | ECO (four rounds), GDS | -0.039 | -0.039 | +0.013 | 0 | 0 | | |
+| same, signoff | rsq_top | SIGNOFF FAIL (slack, clocks) | -0.0375 | | -0.0304 | | 0 | 1925 | |
+| top of bc72c31 (gate taps, scan_out flop last) | rsq_top | ECO (four rounds), GDS | +0.019 | 0 | +0.007 | 0 | 0 | | |
+| same, make signoff in a clean clone, THREADS=6 | rsq_bank, rsq_seq, rsq_top | bank and sequencer SIGNOFF PASS; top SIGNOFF FAIL (shift output hold at scan_out[7]) | +0.0188 (top) | | -0.0119 (top) | | 0 | 1960 | |
+| top of d0a168f (scan_out hold session, last session run by hand) | rsq_top | ECO, GDS | +0.005 | 0 | +0.007 | 0 | 0 | 1960 | 72.5% with the partitions |
+| same, signoff --record | rsq_top | SIGNOFF PASS | +0.0186 | | +0.0073 | | 0 | 1960 | 72.5% with the partitions |
 
 Records, newest first:
 
+- [2026-12-25-top-close.rst](2026-12-25-top-close.rst): the mended top closed: scan chains stitched by clock arrival, local gates tapped beside them, the shift mode's output hold at scan_out, its sign-off and own checks
 - [2026-12-25-mends.rst](2026-12-25-mends.rst): the RTL mends with their tests, every level built again, change A on a bank whose arbiter synthesis keeps, and the mended top stopped in its ECO stage
 - [2026-12-24-release.rst](2026-12-24-release.rst): release 1.0, the `make signoff` at 55276e3 and the `--release` runs of all six configurations
 - [2026-12-24-model-checks.rst](2026-12-24-model-checks.rst): the flat setup miss traced to views whose setup and hold arcs lack their level's derates, the derated views, and the trial top on derated abstracts

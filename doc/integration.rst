@@ -372,9 +372,10 @@ flops of their own domain. A reset of one domain alone has this effect:
        chain is dropped without an event, staging contents become undefined and the
        drain is emptied. While ``CORE_STATUS[0]`` reads 1, which it does from the
        reset to 24 ``clk`` cycles after the force-open window, APB accesses to ``clk``
-       registers complete at once with ``PSLVERR`` = 1. An access that was waiting
-       across the reset completes with the data it was acknowledged with or fails in
-       the same way. The APB side keeps running.
+       registers complete at once with ``PSLVERR`` = 1. An access that is waiting
+       when ``CORE_STATUS[0]`` turns 1 completes with the data it was acknowledged
+       with or fails in the same way, and a write that fails may have taken effect.
+       The APB side keeps running.
      - With ``E`` the first edge that samples ``rst_n`` high, the readies stay low
        until the cycle that begins at ``E+5``. A transfer presented in that cycle is
        taken.

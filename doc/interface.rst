@@ -530,9 +530,9 @@ it high.
        ``clk``-domain registers complete at once with ``PSLVERR`` = 1 and ``PRDATA`` =
        0, and ``pclk`` registers work. After a core reset the ``clk`` side serves no
        request until it has seen the request low, so an access to a ``clk`` register
-       that was waiting for its acknowledge across the reset either completes with
-       the data it was acknowledged with or fails in the same way. A write that fails
-       in this way may have taken effect before the reset.
+       that is waiting for its acknowledge when ``CORE_STATUS[0]`` turns 1 either
+       completes with the data it was acknowledged with or fails in the same way. A
+       write that fails in this way may have taken effect, before or after the reset.
    * - APB (``presetn``)
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0, and an access is not
        taken. ``CTRL`` returns to 0 and the credit reload value to 8, while the credit

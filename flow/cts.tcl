@@ -90,8 +90,14 @@ if {[llength $leaves] == 0} {
 # BUFx16f drives that load in about the time a leaf BUFx8 drives its registers, which keeps
 # the macro on the registers' arrival.
 set macro_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set macros [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]]
-foreach macro $macros {
+# The macros are taken in order of name, so that the buffers are made in the same order in every
+# run: sorting the database handles ordered them by address, which changes from run to run, and
+# the netlist order that follows changed the global route of a clean build.
+set macros [dict create]
+foreach iterm $macro_clock_pins {
+  dict set macros [[$iterm getInst] getName] [$iterm getInst]
+}
+foreach macro [lmap name [lsort [dict keys $macros]] {dict get $macros $name}] {
   set pins [lmap iterm $macro_clock_pins {expr {[$iterm getInst] eq $macro ? $iterm : [continue]}}]
   set x 0
   set y 0

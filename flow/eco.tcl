@@ -124,7 +124,7 @@ if {$wns < 0 || $hold < 1e-3 * $hold_margin || $slew_misses > 0 || [dict size $s
       dict set touched $name $net
     }
   }
-  set touched [dict merge $touched $drc_nets]
+  set touched [dict merge $touched $drc_nets [no_access_nets]]
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -1,3 +1,5 @@
+set ::eco_stage_script flow/eco_top.tcl
+
 # PARTITION INPUT PINS
 # A partition's views set no slew limit at its input pins, so repair leaves a long top net
 # into one alone: on the first closure build a spine net reached bank 1's sp_in_data[17] with
@@ -621,11 +623,13 @@ proc route_changes {round} {
   }
 
   set touched 0
+  set unreachable [no_access_nets]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [pins_of $net]}]
+    set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [pins_of $net]
+                       || [dict exists $unreachable [$net getName]]}]
     foreach iterm [$net getITerms] {
       set name [[$iterm getInst] getName]
       if {![dict exists $places_before $name] || [dict get $places_before $name] ne [placement_of [$iterm getInst]]} {

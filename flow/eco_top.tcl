@@ -591,12 +591,10 @@ proc straighten_port_repeaters {} {
 # Each round notes every instance's master and place and every net's pins before its edits,
 # and routes again only the nets whose pins changed or moved.
 proc take_snapshot {} {
-  global masters_before places_before pins_before
+  global places_before pins_before
   set block [ord::get_db_block]
-  set masters_before [dict create]
   set places_before [dict create]
   foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
     dict set places_before [$inst getName] [placement_of $inst]
   }
   set pins_before [dict create]
@@ -608,10 +606,16 @@ proc take_snapshot {} {
 }
 
 proc route_changes {round} {
-  global masters_before places_before pins_before build_dir
+  global places_before pins_before build_dir
   set block [ord::get_db_block]
+  # Cells that kept their master and place are locked for the legalizer; new, resized and
+  # moved cells (the port repeaters that straighten_port_repeaters puts on a channel path) are
+  # legalized. Locking every old cell left three moved repeaters of cmd0_valid off the sites and
+  # overlapping in a clean build's third round (DPL-0033).
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+        && [dict get $places_before $name] eq [placement_of $inst]} {
       $inst setPlacementStatus LOCKED
     }
   }

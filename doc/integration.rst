@@ -9,9 +9,10 @@ of the bank partition (``u_bank0`` to ``u_bank3``) and the sequencer partition
 and crossbar, the drain, the APB registers, the always-on control and the root clock
 gates. The chip sees only the top's ports, its supply straps on M7 and its views.
 
-The base is signed off. At d0a168f (``runs/2026-12-25-top-close.rst``) the bank, the
-sequencer and the top each give SIGNOFF PASS on the databases that ``make`` built, after the
-RTL mends of ``runs/2026-12-25-mends.rst``; ``--release`` runs were not made on this base.
+The base is signed off. At a916019 (``runs/2026-12-25-clean-rebuild.rst``) the bank, the
+sequencer and the top each give SIGNOFF PASS on databases that ``make`` built stage by stage
+from committed files in an empty build folder, after the RTL mends of
+``runs/2026-12-25-mends.rst``; ``--release`` runs were not made on this base.
 The respin bank is signed off as well; the respins of the sequencer and the top are SIGNOFF
 OPEN on the frozen check and its goals, which the sign-off command refuses for a database
 equal to its base. The open items at the end list what is missing, and every figure below
@@ -91,10 +92,11 @@ at FF of its sign-off run to the picosecond:
 
 ``make views_sta`` (``scripts/views_sta.tcl``) repeats that comparison at every level and
 corner. The views' setup and hold arcs carry each level's derates (see Timing models and
-corners), and the abstracts that the top's sign-off reads do not; on the base of d0a168f the
-top's views still time as sign-off did at every corner (``runs/2026-12-25-top-close.rst``):
+corners), and the abstracts that the top's sign-off reads do not. On the base of a916019 the
+top's views read 3.8 ps less setup than sign-off at SS, and agree with it elsewhere
+(``runs/2026-12-25-clean-rebuild.rst``), so ``make views_sta`` fails there:
 
-.. list-table:: Functional mode of the top from the views at d0a168f, against the sign-off run
+.. list-table:: Functional mode of the top from the views at a916019, against the sign-off run
    :header-rows: 1
    :widths: 22 20 20 19 19
 
@@ -104,20 +106,20 @@ top's views still time as sign-off did at every corner (``runs/2026-12-25-top-cl
      - hold, views (ns)
      - hold, sign-off (ns)
    * - SS
-     - +0.0186
-     - +0.0186
-     - +0.0307
-     - +0.0307
+     - +0.0051
+     - +0.0089
+     - +0.0323
+     - +0.0323
    * - TT
-     - +0.1647
-     - +0.1647
-     - +0.0174
-     - +0.0174
+     - +0.1629
+     - +0.1628
+     - +0.0222
+     - +0.0222
    * - FF
-     - +0.2439
-     - +0.2439
-     - +0.0073
-     - +0.0073
+     - +0.2271
+     - +0.2271
+     - +0.0137
+     - +0.0137
 
 The shift mode does not agree (see Open items).
 
@@ -310,8 +312,8 @@ ports have 4.0 ns of external delay (5,965 ps left in the block). In the functio
 is not read. Each reset input has a bound of one core cycle to its synchronizer and no hold
 check.
 
-The top's sign-off run at d0a168f meets every budget in the table: setup +0.0186 ns at SS
-and hold +0.0073 ns at FF (``runs/reports/rsq_top_signoff.txt``).
+The top's sign-off run at a916019 meets every budget in the table: setup +0.0089 ns at SS
+and hold +0.0137 ns at FF (``runs/reports/rsq_top_signoff.txt``).
 The wake terms and the ``pw<i>_data`` hold misses of the second pass are closed.
 
 Clocks
@@ -578,10 +580,11 @@ written.
 
 - The top is built and signed off on partition abstracts whose setup and hold arcs lack
   the partitions' own derates (``write_timing_model`` leaves them out). On the base of
-  d0a168f this does not show at the worst paths: flat timing across the levels meets setup
-  by 0.014 ns at SS and hold by 0.001 ns, and the top timed on the views, whose partition
-  arcs carry the derates, agrees with its sign-off at every corner
-  (``runs/2026-12-25-top-close.rst``).
+  a916019 flat timing across the levels meets setup by 0.004 ns at SS and misses hold by
+  0.13 ps at FF, from the ``cmd0_valid`` port into ``u_aon.cmd_taken_q``, where the top's
+  sign-off meets hold by 13.7 ps, and the top timed on the views, whose partition arcs
+  carry the derates, reads setup +0.0051 ns at SS against sign-off's +0.0089 ns
+  (``runs/2026-12-25-clean-rebuild.rst``).
 - The sequencer's and the top's respin databases equal their bases byte for byte, and the
   sign-off command refuses a frozen start that is the final layout itself. Their frozen
   checks stand in ``signoff/pending`` under ``tool:`` rows, and ``make respin_levels``

@@ -21,37 +21,36 @@ Run records are in [runs/](runs/README.md).
 
 The RTL was mended after release 1.0 (a region posted again read before its write-back,
 the APB read data and `CORE_STATUS[0]` across a short core reset), so every level was built
-again from synthesis (runs/2026-12-25-mends.rst, runs/2026-12-25-top-close.rst). Bank and
-sequencer figures come from the sign-off runs of `make signoff THREADS=6 TOP_THREADS=10` in
-a clean clone of bc72c31, whose partition databases are those of 6c3a5aa (that run was
-stopped after its own checks of bc72c31's top, which a later ECO stage replaced); the respin bank's from
-`signoff run signoff/rsq_bank_respin.toml --record` at 6c3a5aa; the top's from
-`signoff run signoff/rsq_top.toml --record` on the database that `make` built at d0a168f
-(`THREADS=10`, the ECO stage at 9). Own-check figures name their runs in
-runs/2026-12-25-top-close.rst. Setup and hold are the func mode's.
+again from synthesis (runs/2026-12-25-mends.rst, runs/2026-12-25-top-close.rst). Then every
+level was built again from committed files in an empty build folder, by
+`make signoff THREADS=6 TOP_THREADS=10` in a clean clone, which three faults of the flow
+stopped; each was mended and the run went on at a916019 in the same folder
+(runs/2026-12-25-clean-rebuild.rst). Base figures come from that run's sign-off runs and own
+checks, the respin's from `make respin_signoff THREADS=4` and the respin's own checks on the
+same folder, run beside it. Setup and hold are the func mode's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.176 ns, 35 ps uncertainty | bank +0.0400 ns, sequencer +0.0284 ns, top +0.0186 ns | `signoff run` per level |
-| hold at FF | 8 ps uncertainty | bank +0.0069 ns, sequencer +0.0117 ns, top +0.0073 ns | `signoff run` per level |
+| core clock, setup at SS 0.63 V 100 C | 1.176 ns, 35 ps uncertainty | bank +0.0389 ns, sequencer +0.0284 ns, top +0.0089 ns | `signoff run` per level |
+| hold at FF | 8 ps uncertainty | bank +0.0069 ns, sequencer +0.0117 ns, top +0.0137 ns | `signoff run` per level |
 | sign-off verdict, base | SIGNOFF PASS | bank, sequencer and top PASS | `signoff run` per level |
-| sign-off verdict, respin | SIGNOFF PASS | bank PASS (setup +0.0387 ns, hold +0.0068 ns, equivalent to the patched RTL, no instance added, removed, moved or resized); sequencer and top OPEN only on the frozen check and its goals, which the sign-off command refuses for a database equal to its base (`tool:` rows), and the top's levels check that follows the sequencer's verdict; top respin setup +0.0186 ns, hold +0.0073 ns | `signoff run signoff/LEVEL_respin.toml` |
+| sign-off verdict, respin | SIGNOFF PASS | bank PASS (setup +0.0387 ns, hold +0.0068 ns, equivalent to the patched RTL, no instance added, removed, moved or resized); sequencer and top OPEN only on the frozen check and its goals, which the sign-off command refuses for a database equal to its base (`tool:` rows), and the top's levels check that follows the sequencer's verdict; top respin setup +0.0089 ns, hold +0.0137 ns | `signoff run signoff/LEVEL_respin.toml` |
 | outline | bank 8,130 to 8,440 um2, sequencer 8,105 to 8,410 um2, top at most 62,700 um2 | 8,340, 8,294 and 60,950 um2 | `signoff run` (goals) |
 | throughput, four interleaved chains | at least 3.5 beats/cycle | 3.565 | bench `workload`, every level's sign-off run |
 | bench at every level | all runs pass | every run passes at every level, on RTL and on the final netlists (gatesim) | `signoff run` per level |
 | mutants | 26/30 and 14/20 | bank 30/30, 20/20; sequencer 30/30, 20/20; top 27/30, 20/20 | `signoff run` per level |
 | coverage | 90% of lines and branches | bank and sequencer 100% and 100%, top 99.86% and 99.73% | `signoff run` per level |
-| port skew | 0.0588 ns at each level | bank 0.0380 ns, sequencer 0.0160 ns, top 0.0442 ns | `signoff run` per level |
-| port-register clocks, partitions against the top | within 60 ps (own check) | within 56 ps at SS and 36 ps at FF | `scripts/flat_sta.tcl` |
-| flat timing | met in both modes at SS and FF | met: func setup +0.014 ns (SS), hold +0.001 ns (SS) and +0.004 ns (FF); shift setup +0.895 ns, hold +0.001 ns (SS) and +0.004 ns (FF), with every register behind a clock gate timed; the respin within 1 ps of these | `scripts/flat_sta.tcl` |
-| views against sign-off | within 1 ps (own check) | agree at every level and corner in the func mode, both revisions; top setup +0.0186 ns at SS and hold +0.0073 ns at FF, as sign-off | `scripts/views_sta.tcl` |
+| port skew | 0.0588 ns at each level | bank 0.0380 ns, sequencer 0.0160 ns, top 0.0335 ns | `signoff run` per level |
+| port-register clocks, partitions against the top | within 60 ps (own check) | within 49 ps at SS and 31 ps at FF | `scripts/flat_sta.tcl` |
+| flat timing | met in both modes at SS and FF | not met: hold -0.13 ps at FF in both modes from `cmd0_valid` to `u_aon.cmd_taken_q` (FAIL); func setup +0.004 ns (SS) and +0.230 ns (FF), hold +0.017 ns (SS); shift setup +0.899 ns (SS) and +1.038 ns (FF), hold +0.017 ns (SS), with every register behind a clock gate timed; the respin the same within 1 ps, with the same path missing hold by 0.32 ps, its port delay counted from another bank register | `scripts/flat_sta.tcl` |
+| views against sign-off | within 1 ps (own check) | not met at the top at SS: setup +0.0051 ns on the views against sign-off's +0.0089 ns (FAIL); every other level and corner agrees in the func mode; the respin the same, the top's views +0.0048 ns at SS (FAIL) | `scripts/views_sta.tcl` |
 | views' check arcs against derated margins | within 1 ps (own check) | PASS at every level, slow and fast views, both revisions | `scripts/model_margins.tcl` |
-| clock-buffer and pin slew | 0.32 ns (Liberty) | met at every level; top worst 0.2858 ns at SS | `signoff run` per level |
+| clock-buffer and pin slew | 0.32 ns (Liberty) | met at every level; top worst 0.3132 ns at SS (`pin_buffer_u_bank2_scan_in_0_/A`) | `signoff run` per level |
 | utilization | bank 53%, sequencer 54% (sizing target) | bank 54.5%, sequencer 56.1% with the hold buffers of the 15 ps ECO margin; top 72.5% with the partitions | `signoff run` |
 | top channels | plain channels at most 12 um | 10.10 um channels, gaps 11.03 and 10.96 um beside the sequencer, no global-route overflow | `make floorplan LEVEL=rsq_top` |
 | IR drop | partition 1.5%, top 1.0%, sum 2.5% | bank 0.71%, sequencer 0.67%, top 0.69%; top plus worst partition 1.36% | `signoff run` per level, `scripts/ir_split.py` |
-| idle power | at most 15% of full load | 3.0% (1.36 of 45.21 mW, standard cells), both revisions | `scripts/idle_power.py` |
-| SLVT share | at most 35% per level | bank 2.0%, sequencer 4.6%, top 2.1% of final cells | `scripts/vt_share.tcl` |
+| idle power | at most 15% of full load | 3.0% (1.35 of 45.22 mW, standard cells), and 3.0% on the respin | `scripts/idle_power.py` |
+| SLVT share | at most 35% per level | bank 2.0%, sequencer 4.6%, top 2.3% of final cells | `scripts/vt_share.tcl` |
 | spare cells | 2% of cell area, a group in every 25 um square | bank 4.40%, sequencer 3.17% of placed cell area | `scripts/check_floorplan.tcl` |
 | change A / change B (respin) | at most 30 spare cells each | A 25 (3 flops, 22 gates), B 14 (1 flop, 7 gates, 6 delay inverters) on the routed base bank, no instance added, removed, moved or resized | `make respin` |
 | scan | full scan, chains shift whole | bank 2 chains (3,471 flops), sequencer 8 chains (5,173), and the top's 8 chains whole through the partitions, on the final databases | `scripts/scan_shift.tcl` |
@@ -59,21 +58,24 @@ runs/2026-12-25-top-close.rst. Setup and hold are the func mode's.
 
 ## Status
 
-The bank, the sequencer and the top of the mended RTL are SIGNOFF PASS, and so is the respin
-bank. The top was built again from its tree stage with the top's scan chains stitched by
-clock arrival, its local clock gates tapped beside them and a last ECO session for the
-shift mode's output hold at `scan_out` (runs/2026-12-25-top-close.rst). The respins
-were made again on this base: the respin bank is SIGNOFF PASS, and the
-sequencer's and the top's respin databases equal their bases byte for byte, so their sign-off
-runs stay SIGNOFF OPEN on the frozen check and its goals, which the sign-off command refuses
-for such a database (`tool:` rows; the top's levels check follows the sequencer respin's
-verdict).
+Every level was built again from committed files in an empty build folder
+(runs/2026-12-25-clean-rebuild.rst). The build met three faults of the flow, each mended in its own commit: the bank's tree stage
+made its macro clock buffers in an order that changed from session to session, the ECO route
+could not recover in the same session from a pin without access (DRT-1231), and the top's
+later ECO rounds left moved port repeaters unlegalized. On the databases of a916019, made by
+`make` stage by stage with nothing written by hand, the bank, the sequencer and the top are
+SIGNOFF PASS, and so is the respin bank. The sequencer's and the top's respin databases equal
+their bases byte for byte, so their sign-off runs stay SIGNOFF OPEN on the frozen check and its
+goals, which the sign-off command refuses for such a database (`tool:` rows; the top's levels
+check follows the sequencer respin's verdict).
 
-The own checks pass on these databases and on the respin's: scan shift at every level,
-the four-state runs on RTL and on the final netlists, SLVT share, the IR split, flat
-timing in both modes, idle power, the views against sign-off and their check arcs, and
-the partitions' floorplan checks. They ran as separate commands, not as one `make signoff`,
-and no `--release` run was made on this base (runs/2026-12-25-top-close.rst).
+The own checks pass on these databases except two: flat timing misses hold by 0.13 ps at FF
+on one path from the `cmd0_valid` port into the top's `u_aon.cmd_taken_q`, and the top timed
+on its views, whose partition arcs carry the derates, reads 3.8 ps less setup at SS than its
+sign-off (Known open items).
+`make signoff` ran through its idle-power step; the views, their timing and their check arcs,
+and the respin's sign-off runs and own checks, ran as separate make targets in the same folder
+beside it. No `--release` run was made on this base.
 
 ## Release 1.0
 
@@ -117,7 +119,7 @@ partition's clk pin, at the end of an ungated feed (doc/plan.rst, wake budget).
 |---|---|---|---|---|---|
 | rsq_bank | 16,035 | 3,150 | 87.75 x 95.04 | 85.59 x 92.88 | 54.5% (target 53%) |
 | rsq_seq | 17,959 | 4,217 | 87.26 x 95.04 | 85.10 x 92.88 | 56.1% (target 54%) |
-| rsq_top | 7,028 | 1,960 | 292.79 x 208.17 | 290.63 x 206.01 | 72.5% with the partitions |
+| rsq_top | 7,028 | 1,954 | 292.79 x 208.17 | 290.63 x 206.01 | 72.5% with the partitions |
 
 Cell area and utilization are the sign-off command's figures, except the top's utilization:
 its cell area and the partitions' 41,447 um2 (the flow's placement figure) over its core
@@ -126,16 +128,17 @@ its own for change A.
 
 Known open items:
 
-- The top's ECO stage at d0a168f stopped in its last session (the shift mode's output hold
-  at `scan_out`), since `scan_out[6]` has no hold path that the session times there. The
-  script was mended to leave such a port to sign-off, that session was run by hand on the
-  stage's saved database with the stage's settings, and the stage's stamp was written by
-  hand, so this database was not made by one unbroken `make` run
-  (runs/2026-12-25-top-close.rst). The ECO stage's port-repeater step, which moves
-  detoured repeaters of failing input ports onto the channel path, has not run in a build:
-  no round of the builds since it was written missed setup.
-- Flat timing meets hold by 1 ps at SS and 4 ps at FF, and its port-register clocks differ
-  by 56 ps at SS against the 60 ps limit.
+- Flat timing (`scripts/flat_sta.tcl`) fails hold at FF by 0.13 ps in both modes, from the
+  `cmd0_valid` port through the top's port repeaters into `u_aon.cmd_taken_q`; the port's delay counts
+  from a bank register's clock, 83 ps before the capturing register's. The top's sign-off,
+  on the partitions' abstracts, meets hold by 13.7 ps. The top's later ECO rounds hold the
+  core input ports' paths 12 ps early for this path, and that was not enough on this build.
+  Flat setup at SS is met by 4 ps, the top's sign-off setup by 8.9 ps, and the top's worst
+  pin slew is 0.3132 ns against 0.32 ns.
+- `make signoff` carries on after a failing step, and its later steps depend on the final
+  stages, so a failed stage is built again there at the default thread count (the top's ECO
+  stage, in the clean rebuild). Only the bank's tree stage was run twice and compared:
+  byte-identical at `THREADS=6`. No other stage was checked for repeatability.
 - `CORE_STATUS[0]` is held 24 clk cycles past the force-open window, which covers two
   periods of the rated 100 MHz `pclk` and the synchronizer's uncertainty. A slower `pclk`
   could miss a minimum core reset. An APB write to `DRN_CREDIT` that fails across a core
@@ -149,11 +152,12 @@ Known open items:
 - The partitions' abstracts, on which the top is built and signed off, lack the
   partitions' own derates in their setup and hold arcs (11.0 to 30.4 ps of setup, median
   15.9 ps, on the bank at SS, runs/2026-12-24-model-checks.rst).
-  On this base the top timed on the derated views agrees with its sign-off at every
-  corner, and flat timing meets setup by 0.014 ns at SS, so the missing derates do not
-  show at the worst paths here.
+  On the base of a916019 they show at the top's worst setup: on the views, whose partition
+  arcs carry the derates, the top reads +0.0051 ns at SS against sign-off's +0.0089 ns, so
+  `make views_sta` fails there; flat timing meets setup by 0.004 ns at SS.
 - The respins of the sequencer and the top stay SIGNOFF OPEN on the frozen check and its
-  goals (`tool:` rows), tried again with signoff 1.6d on this base.
+  goals (`tool:` rows); the sequencer respin's frozen check was tried again with signoff 1.6d
+  and is still refused.
 - The partitions' ECO stage and every level's finishing stage still read the SDC before the
   extraction, so their port delays count from a register chosen on the unextracted tree
   and their own reports can differ from sign-off's on port paths (the top's finishing
@@ -162,8 +166,9 @@ Known open items:
   databases keep their stage keys.
 - The tree stage still leaves the chain ends out of its port-register balancing, so the ECO
   stage alone brings them to the mean.
-- The ECO stage's retry after DRT-1231 (destroy the named pin's net and route again) was
-  exercised only on a small database built for it, since no clean build raised DRT-1231.
+- After DRT-1231 the ECO stage starts again in a new session with the named pin's net
+  unrouted (`flow/eco_route.tcl`). The clean rebuild's bank took that path once; the path
+  in the top's later rounds has not run in a build.
 - Change B delays `eco_out[0]` through six spare inverters for hold at the top's status
   register, which leaves 0.108 ns of setup through the change on the mended base (slow
   corner, extracted).
@@ -215,7 +220,8 @@ through placement, `signoff run --early` on every level and the floorplan check.
 
 `LEVEL` is `rsq_bank`, `rsq_seq` or `rsq_top`; the top is built on the partitions'
 routed abstracts, which make builds first. `THREADS` (default 4) pins the thread
-count, and results repeat at a fixed count; `TOP_THREADS` (default `THREADS`) sets the
+count (the bank's tree stage, run twice at one count, gave byte-identical databases; no
+other stage was compared); `TOP_THREADS` (default `THREADS`) sets the
 top's count in `make signoff`. Each stage is keyed by the content of its
 inputs, so make redoes a stage only when a script, source or setting behind it
 changed. Point `build/` at a cache folder to keep results between checkouts.

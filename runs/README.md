@@ -95,9 +95,18 @@ row says `signoff`.
 | same, make signoff in a clean clone, THREADS=6 | rsq_bank, rsq_seq, rsq_top | bank and sequencer SIGNOFF PASS; top SIGNOFF FAIL (shift output hold at scan_out[7]) | +0.0188 (top) | | -0.0119 (top) | | 0 | 1960 | |
 | top of d0a168f (scan_out hold session, last session run by hand) | rsq_top | ECO, GDS | +0.005 | 0 | +0.007 | 0 | 0 | 1960 | 72.5% with the partitions |
 | same, signoff --record | rsq_top | SIGNOFF PASS | +0.0186 | | +0.0073 | | 0 | 1960 | 72.5% with the partitions |
-
+| clean rebuild at 85459af, empty build folder, THREADS=6 | rsq_bank | stopped in the ECO route (DRT-1231) | | | | | | | |
+| same at e699d10 (macro buffers in name order) | rsq_bank | stopped in the ECO route (DRT-1231, 135 violations after the retry) | | | | | | | |
+| same at 50d54dd (new session after DRT-1231) | rsq_bank, rsq_seq | routed, ECO, GDS | +0.031, +0.028 | 0 | +0.007, +0.012 | 0 | 0 | | |
+| same, top, TOP_THREADS=10 | rsq_top | global route | -0.181 | -0.418 | -0.057 | 0 | | 1890 | 73.0% |
+| same, top | rsq_top | stopped in the ECO's third round (DPL-0033, moved repeaters) | | | | | | | |
+| same at a916019, top | rsq_top | ECO (four rounds and the scan session), GDS | -0.010 | -0.010 | +0.014 | 0 | 0 | | |
+| same, signoff --record | rsq_bank, rsq_seq, rsq_top | SIGNOFF PASS | +0.0389, +0.0284, +0.0089 | | +0.0069, +0.0117, +0.0137 | | 0 | 3150, 4217, 1954 | 54.5%, 56.1%, 72.5% with the partitions |
+| same, make respin_signoff THREADS=4 | rsq_bank_respin | SIGNOFF PASS (change A 25 spare cells, B 14) | +0.0387 | | +0.0068 | | 0 | 3150 | 54.5% |
+| same, make respin_signoff THREADS=4 | rsq_seq_respin, rsq_top_respin | SIGNOFF OPEN (frozen and goals refused by the sign-off command; top also levels) | +0.0284, +0.0089 | | +0.0117, +0.0137 | | 0 | 4217, 1954 | |
 Records, newest first:
 
+- [2026-12-25-clean-rebuild.rst](2026-12-25-clean-rebuild.rst): every level rebuilt from committed files in an empty build folder, the three faults of the flow it met and their mends, the sign-off runs and own checks on its databases
 - [2026-12-25-top-close.rst](2026-12-25-top-close.rst): the mended top closed: scan chains stitched by clock arrival, local gates tapped beside them, the shift mode's output hold at scan_out, its sign-off and own checks
 - [2026-12-25-mends.rst](2026-12-25-mends.rst): the RTL mends with their tests, every level built again, change A on a bank whose arbiter synthesis keeps, and the mended top stopped in its ECO stage
 - [2026-12-24-release.rst](2026-12-24-release.rst): release 1.0, the `make signoff` at 55276e3 and the `--release` runs of all six configurations

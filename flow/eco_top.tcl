@@ -572,6 +572,136 @@ proc straighten_port_repeaters {} {
   return $moved
 }
 
+# FLAT PORT REFERENCE
+# The SDC counts the core input ports' delays from the top register nearest the mean clock
+# arrival of the top's own registers. Flat timing (scripts/flat_sta.tcl) counts them from the
+# register nearest the mean of all the die's registers, most of them inside the partitions,
+# whose clocks arrive earlier, so a hold repair against the SDC's reference alone leaves these
+# paths short in flat timing. The later rounds therefore time the core input ports against the
+# top register nearest an estimate of the die's mean at both corners. The estimate takes the
+# top's registers and, for each partition instance, the arrival at its clk pin plus the mean
+# arrival of the partition's registers behind that pin, which the first session measures on
+# each partition's final database at each corner (flow/partition_registers.tcl). There the clk
+# port has no input slew, so the estimate lies no later than the die's true mean.
+# A port delay takes one value for both corners, and the top's registers do not follow the
+# die's mean in step from one corner to the other. The minimum delay is lowered by the chosen
+# register's lead over the estimate at the worse corner and by 1 ps, since flat timing counts
+# from a register near the mean and not from the mean itself; hold is then timed early by the
+# difference between the register's leads at the two corners, and the register is chosen to
+# keep that excess least. OpenSTA keeps one reference pin for a port's minimum and maximum
+# delays, so the maximum delay is changed by the SDC's reference's lead over the chosen register
+# at the corner where that lead is greater, and setup is timed at each corner no more kindly
+# than against the SDC's reference.
+proc measure_partition_registers {} {
+  global partitions partition_build build_dir
+  foreach partition $partitions {
+    foreach view {slow fast} {
+      set file $build_dir/8_eco_${partition}_${view}_registers.txt
+      file delete $file
+      exec env LEVEL=$partition BUILD=$partition_build PARTITION_BUILD= CORNER=$view REGISTERS_OUT=$file \
+        openroad -exit -no_init -threads $::env(THREADS) flow/partition_registers.tcl \
+        > $build_dir/8_eco_${partition}_${view}_registers.log 2>@1
+    }
+  }
+}
+
+# {register count, mean arrival in seconds} of a partition at a corner.
+proc partition_registers {partition corner} {
+  global build_dir
+  set file [open $build_dir/8_eco_${partition}_${corner}_registers.txt]
+  set line [string trim [read $file]]
+  close $file
+  if {![regexp "^$partition $corner registers (\\d+) mean (-?\[0-9.\]+) ps\$" $line -> count mean]} {
+    error "eco: unread line in 8_eco_${partition}_${corner}_registers.txt: $line"
+  }
+  return [list $count [expr {$mean * 1e-12}]]
+}
+
+# {corner seconds}: the early (min) or late (max) arrival of clk's rising edge at a pin, or with
+# side mid the midpoint of the two, as the SDC's helper ranks registers.
+proc clk_arrival {pin side} {
+  set vertex [lindex [$pin vertices] 0]
+  if {$side eq "mid"} {
+    set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $arrivals clk]} {
+      error "eco: no rising clk arrival at [get_full_name $pin]"
+    }
+    return [dict get $arrivals clk]
+  }
+  set found {}
+  dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+    lassign $key clock corner edge
+    if {$clock eq "clk" && $edge eq "rise"} {
+      dict set found $corner $time
+    }
+  }
+  return $found
+}
+
+proc die_register_mean {} {
+  global partitions
+  lassign [::clock_arrival::measure clk] name pins means
+  set count [dict size $pins]
+  set sums [dict map {corner mean} $means {expr {$mean * $count}}]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
+    set partition [[$inst getMaster] getName]
+    if {$partition ni $partitions} {
+      continue
+    }
+    set at_pin [clk_arrival [get_pins [$inst getName]/clk] mid]
+    foreach corner {slow fast} {
+      lassign [partition_registers $partition $corner] registers mean
+      dict set sums $corner [expr {[dict get $sums $corner] + $registers * ([dict get $at_pin $corner] + $mean)}]
+    }
+    incr count $registers
+  }
+  return [list $count [dict map {corner sum} $sums {expr {$sum / $count}}]]
+}
+
+proc time_ports_against_die_mean {} {
+  lassign [die_register_mean] count estimate
+  set sdc_reference [lindex [at_mean_arrival clk] end]
+  lassign [::clock_arrival::measure clk] name pins means
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising clk]} {
+      continue
+    }
+    set leads [lmap corner {slow fast} {expr {[dict get $rising clk $corner] - [dict get $estimate $corner]}}]
+    set excess [expr {max(0.0, [tcl::mathfunc::max {*}$leads]) - [tcl::mathfunc::min {*}$leads]}]
+    lappend ranked [list $excess [get_full_name $pin] $pin]
+  }
+  set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  set at_reference [clk_arrival $reference mid]
+  set late_reference [clk_arrival $reference max]
+  set late_sdc [clk_arrival $sdc_reference max]
+  set lead 0.0
+  set behind -inf
+  foreach corner {slow fast} {
+    set lead [expr {max($lead, ([dict get $at_reference $corner] - [dict get $estimate $corner]) * 1e12)}]
+    set behind [expr {max($behind, ([dict get $late_sdc $corner] - [dict get $late_reference $corner]) * 1e12)}]
+    puts [format "eco: %s corner: die mean of %d registers estimated at %.1f ps, core input ports counted from %s at %.1f ps, the SDC's reference %s at %.1f ps" \
+      $corner $count [expr {[dict get $estimate $corner] * 1e12}] [get_full_name $reference] \
+      [expr {[dict get $at_reference $corner] * 1e12}] [get_full_name $sdc_reference] \
+      [expr {[dict get [clk_arrival $sdc_reference mid] $corner] * 1e12}]]
+  }
+  set early [expr {$lead + 1.0}]
+  foreach {patterns budget} {
+    {pw*_valid pw*_data[*] pw*_addr[*] pw*_chain[*] cmd*_valid cmd*_data[*]} core_port_delay
+    {drn_credit} drain_port_delay
+    {scan_in[*]} scan_port_delay
+  } {
+    if {![info exists ::$budget]} {
+      error "eco: the SDC sets no $budget"
+    }
+    set ports [get_ports $patterns]
+    set_input_delay -clock clk -reference_pin $reference -max [expr {[set ::$budget] + $behind}] $ports
+    set_input_delay -clock clk -reference_pin $reference -min [expr {-$early}] $ports
+  }
+  puts [format "eco: core input ports' minimum delay %.1f ps and maximum delays changed by %+.1f ps" [expr {-$early}] $behind]
+}
+
 # LATER ROUNDS
 # The first round times its repeaters and hold buffers on estimates, and a trial with repeaters
 # alone ended 4 ps short of hold after routing. The routed result is extracted again, and late
@@ -677,12 +807,7 @@ proc later_round {round} {
   foreach clock {clk pclk} {
     puts "eco: port delays of $clock count from [get_full_name [lindex [at_mean_arrival $clock] end]]"
   }
-  # Flat timing counts the core ports' delays from the mean arrival of every register, the
-  # partitions' included, which lands before the top's own: on the top of bc72c31, whose rounds
-  # ended at +7 ps of hold, flat timing read -4.8 ps at FF from cmd0_valid to
-  # u_aon.cmd_taken_q. These rounds therefore hold the core input ports' paths 12 ps early.
-  set_input_delay {*}[at_mean_arrival clk] -min -12 \
-    [get_ports {pw*_valid pw*_data[*] pw*_addr[*] pw*_chain[*] cmd*_valid cmd*_data[*] drn_credit}]
+  time_ports_against_die_mean
   lassign [timing_summary "$previous round"] wns tns hold
   set arrivals [dict values [port_register_arrivals]]
   set mean [register_mean]
@@ -823,6 +948,7 @@ if {![info exists ::env(ECO_ROUND)]} {
   source flow/eco.tcl
   rename repair_timing {}
   rename repair_timing_first repair_timing
+  measure_partition_registers
   file delete {*}[glob -nocomplain $build_dir/8_eco_round*.status]
   for {set round 2} {$round <= 5} {incr round} {
     exec env ECO_ROUND=$round openroad -exit -no_init -threads $::env(THREADS) flow/eco_top.tcl >@ stdout 2>@ stderr

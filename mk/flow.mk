@@ -42,7 +42,7 @@ define route_keys
 $(1)_cts_key := $$(call content_key,$$($(1)_place_key),flow/common.tcl flow/corners.tcl flow/cts.tcl $(if $(filter rsq_top,$(1)),flow/cts_top.tcl flow/clock_leaves.tcl))
 $(1)_grt_key := $$(call content_key,$$($(1)_cts_key),flow/common.tcl flow/corners.tcl flow/grt.tcl flow/congestion.py $(if $(filter rsq_top,$(1)),flow/grt_top.tcl))
 $(1)_route_key := $$(call content_key,$$($(1)_grt_key),flow/common.tcl flow/corners.tcl flow/route.tcl)
-$(1)_eco_key := $$(call content_key,$$($(1)_route_key),flow/common.tcl flow/corners.tcl flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/clock_leaves.tcl $(if $(filter rsq_top,$(1)),flow/eco_top.tcl))
+$(1)_eco_key := $$(call content_key,$$($(1)_route_key),flow/common.tcl flow/corners.tcl flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/clock_leaves.tcl $(if $(filter rsq_top,$(1)),flow/eco_top.tcl flow/partition_registers.tcl))
 $(1)_finish_key := $$(call content_key,$$($(1)_eco_key),flow/common.tcl flow/corners.tcl flow/finish.tcl flow/stream.py)
 $(1)_abstract_key := $$(call content_key,$$($(1)_finish_key),flow/common.tcl flow/abstract.tcl)
 $(1)_picture_key := $$(call content_key,$$($(1)_finish_key),flow/picture.py)

@@ -183,6 +183,20 @@ foreach macro {fakeregfile_128x64 fakeram7_64x28} {
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
 
+# PORT REFERENCES
+# The register that each clock's port delays count from here, with its clock arrival and the
+# mean over all the die's registers (each the midpoint of early and late), as the top's later
+# ECO rounds estimate them (flow/eco_top.tcl, FLAT PORT REFERENCE).
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $key ,] 0]
+    set pin $::clock_arrival::chosen($key)
+    lassign [::clock_arrival::measure $clock] name pins means
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+    puts [format "flat_sta: %s port delays of %s count from %s at %.1f ps; mean of %d registers %.1f ps" \
+        $tag $clock [get_full_name $pin] [expr {[lindex [dict values $arrival] 0] * 1e12}] \
+        [dict size $pins] [expr {[lindex [dict values $means] 0] * 1e12}]]
+}
+
 # ANNOTATION
 # Drivers without loads need no parasitics, so only a bare driver with loads is a fault.
 source [file join [file dirname [info script]] parasitic_annotation.tcl]

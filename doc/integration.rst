@@ -9,15 +9,19 @@ of the bank partition (``u_bank0`` to ``u_bank3``) and the sequencer partition
 and crossbar, the drain, the APB registers, the always-on control and the root clock
 gates. The chip sees only the top's ports, its supply straps on M7 and its views.
 
-The base is signed off. At a916019 (``runs/2026-12-25-clean-rebuild.rst``) the bank, the
-sequencer and the top each give SIGNOFF PASS on databases that ``make`` built stage by stage
-from committed files in an empty build folder, after the RTL mends of
-``runs/2026-12-25-mends.rst``; ``--release`` runs were not made on this base.
-The respin bank is signed off as well; the respins of the sequencer and the top are SIGNOFF
+The design is not signed off: one of the project's own checks fails, and two respin
+configurations are SIGNOFF OPEN. At 449c7b0 one ``make signoff`` run
+(``runs/2026-12-26-flat-port-reference.rst``) gave SIGNOFF PASS for the bank, the sequencer,
+the top and the respin bank, on databases that ``make`` built stage by stage from committed
+files (the partitions and the top up to its route in an empty build folder at a916019,
+``runs/2026-12-25-clean-rebuild.rst``). The respins of the sequencer and the top are SIGNOFF
 OPEN on the frozen check and its goals, which the sign-off command refuses for a database
-equal to its base. The open items at the end list what is missing, and every figure below
-names the run or file it comes from. Figures that name an earlier run were not measured
-again on this base.
+equal to its base. Of the own checks, the views comparison fails at the top's slow corner
+(setup +0.0051 ns on the views against sign-off's +0.0089 ns, and +0.0048 ns on the
+respin's views); every other own check passes on both revisions, flat timing included.
+``--release`` runs were not made on this base. The open items at the end list what is
+missing, and every figure below names the run or file it comes from. Figures that name an
+earlier run were not measured again on this base.
 
 Hand-off views
 ==============
@@ -92,11 +96,11 @@ at FF of its sign-off run to the picosecond:
 
 ``make views_sta`` (``scripts/views_sta.tcl``) repeats that comparison at every level and
 corner. The views' setup and hold arcs carry each level's derates (see Timing models and
-corners), and the abstracts that the top's sign-off reads do not. On the base of a916019 the
+corners), and the abstracts that the top's sign-off reads do not. On the base of 449c7b0 the
 top's views read 3.8 ps less setup than sign-off at SS, and agree with it elsewhere
-(``runs/2026-12-25-clean-rebuild.rst``), so ``make views_sta`` fails there:
+(``runs/2026-12-26-flat-port-reference.rst``), so ``make views_sta`` fails there:
 
-.. list-table:: Functional mode of the top from the views at a916019, against the sign-off run
+.. list-table:: Functional mode of the top from the views at 449c7b0, against the sign-off run
    :header-rows: 1
    :widths: 22 20 20 19 19
 
@@ -111,12 +115,12 @@ top's views read 3.8 ps less setup than sign-off at SS, and agree with it elsewh
      - +0.0323
      - +0.0323
    * - TT
-     - +0.1629
+     - +0.1628
      - +0.1628
      - +0.0222
      - +0.0222
    * - FF
-     - +0.2271
+     - +0.2270
      - +0.2271
      - +0.0137
      - +0.0137
@@ -312,8 +316,12 @@ ports have 4.0 ns of external delay (5,965 ps left in the block). In the functio
 is not read. Each reset input has a bound of one core cycle to its synchronizer and no hold
 check.
 
-The top's sign-off run at a916019 meets every budget in the table: setup +0.0089 ns at SS
-and hold +0.0137 ns at FF (``runs/reports/rsq_top_signoff.txt``).
+The top's sign-off run at 449c7b0 meets every budget in the table: setup +0.0089 ns at SS
+and hold +0.0137 ns at FF (``runs/reports/rsq_top_signoff.txt``). Hold on the paths from the
+core input ports is closed against an earlier launch than the SDC gives, the mean clock
+arrival of all the die's registers, the partitions' included, which flat timing counts from
+(``flow/eco_top.tcl``, FLAT PORT REFERENCE); at FF that mean lies about 24 ps before the
+SDC's reference register (``runs/2026-12-26-flat-port-reference.rst``).
 The wake terms and the ``pw<i>_data`` hold misses of the second pass are closed.
 
 Clocks
@@ -482,7 +490,7 @@ add: 1.5% for each partition from its M6 pins to its cells and macros, and 1.0% 
 top from its M7 pins to the partitions' pins and its own cells. The macro power in the
 analysis is 2.5 mW for each staging macro and 0.6 mW for each descriptor macro.
 
-.. list-table:: Worst static drop of the clean build, sign-off runs read by ``scripts/ir_split.py``
+.. list-table:: Worst static drop at 449c7b0, ``scripts/ir_split.py`` (``runs/reports/own_checks.txt``)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -492,20 +500,20 @@ analysis is 2.5 mW for each staging macro and 0.6 mW for each descriptor macro.
      - VSS
    * - ``rsq_bank``
      - 1.5%
-     - 0.64%
-     - 0.67%
+     - 0.61%
+     - 0.71%
    * - ``rsq_seq``
      - 1.5%
-     - 0.69%
-     - 0.56%
+     - 0.67%
+     - 0.54%
    * - ``rsq_top``
      - 1.0%
-     - 0.77%
-     - 0.71%
+     - 0.69%
+     - 0.64%
    * - top and worst partition
      - 2.5%
-     - 1.46%
-     - 1.38%
+     - 1.36%
+     - 1.35%
 
 Metal-only respin
 =================
@@ -580,11 +588,10 @@ written.
 
 - The top is built and signed off on partition abstracts whose setup and hold arcs lack
   the partitions' own derates (``write_timing_model`` leaves them out). On the base of
-  a916019 flat timing across the levels meets setup by 0.004 ns at SS and misses hold by
-  0.13 ps at FF, from the ``cmd0_valid`` port into ``u_aon.cmd_taken_q``, where the top's
-  sign-off meets hold by 13.7 ps, and the top timed on the views, whose partition arcs
-  carry the derates, reads setup +0.0051 ns at SS against sign-off's +0.0089 ns
-  (``runs/2026-12-25-clean-rebuild.rst``).
+  449c7b0 the top timed on the views, whose partition arcs carry the derates, reads setup
+  +0.0051 ns at SS against sign-off's +0.0089 ns, so the views comparison fails
+  (the respin's views +0.0048 ns); flat timing across the levels meets setup by 0.004 ns at SS and
+  hold by 0.005 ns at FF (``runs/2026-12-26-flat-port-reference.rst``).
 - The sequencer's and the top's respin databases equal their bases byte for byte, and the
   sign-off command refuses a frozen start that is the final layout itself. Their frozen
   checks stand in ``signoff/pending`` under ``tool:`` rows, and ``make respin_levels``

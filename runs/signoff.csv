@@ -82,19 +82,19 @@ rsq_top,bench_idle_end_ns,5550
 rsq_top,bench_idle_start_ns,650
 rsq_top,bench_workload_end_ns,3007.6
 rsq_top,bench_workload_start_ns,306
-rsq_top,cell_area_um2,1953.57
+rsq_top,cell_area_um2,1978.72
 rsq_top,core_area_um2,59872.3
 rsq_top,die_area_um2,60949.7
 rsq_top,excepted_endpoints,416
 rsq_top,exceptions,21
-rsq_top,hold_slack_ns,0.013739
+rsq_top,hold_slack_ns,0.013744
 rsq_top,max_delays_ns,1.176
 rsq_top,period_ns,1.176
-rsq_top,power_mw,151.263
-rsq_top,setup_slack_ns,0.008854
+rsq_top,power_mw,151.33
+rsq_top,setup_slack_ns,0.008937
 rsq_top,synth_cells,7028
 rsq_top,timed_endpoints,12532
-rsq_top,wire_length_um,253133
+rsq_top,wire_length_um,253217
 rsq_top_respin,bench_beats_per_cycle,3.565
 rsq_top_respin,bench_cycles,2298
 rsq_top_respin,bench_idle_cycles,4166
@@ -102,16 +102,16 @@ rsq_top_respin,bench_idle_end_ns,5550
 rsq_top_respin,bench_idle_start_ns,650
 rsq_top_respin,bench_workload_end_ns,3007.6
 rsq_top_respin,bench_workload_start_ns,306
-rsq_top_respin,cell_area_um2,1953.57
+rsq_top_respin,cell_area_um2,1978.72
 rsq_top_respin,core_area_um2,59872.3
 rsq_top_respin,die_area_um2,60949.7
 rsq_top_respin,excepted_endpoints,416
 rsq_top_respin,exceptions,21
-rsq_top_respin,hold_slack_ns,0.013739
+rsq_top_respin,hold_slack_ns,0.013744
 rsq_top_respin,max_delays_ns,1.176
 rsq_top_respin,period_ns,1.176
-rsq_top_respin,power_mw,151.276
-rsq_top_respin,setup_slack_ns,0.008854
+rsq_top_respin,power_mw,151.343
+rsq_top_respin,setup_slack_ns,0.008937
 rsq_top_respin,synth_cells,7028
 rsq_top_respin,timed_endpoints,12540
-rsq_top_respin,wire_length_um,253133
+rsq_top_respin,wire_length_um,253217

@@ -22,12 +22,12 @@ Run records are in [runs/](runs/README.md).
 The RTL was mended after release 1.0 (a region posted again read before its write-back,
 the APB read data and `CORE_STATUS[0]` across a short core reset), so every level was built
 again from synthesis (runs/2026-12-25-mends.rst, runs/2026-12-25-top-close.rst). Then every
-level was built again from committed files in an empty build folder, by
-`make signoff THREADS=6 TOP_THREADS=10` in a clean clone, which three faults of the flow
-stopped; each was mended and the run went on at a916019 in the same folder
-(runs/2026-12-25-clean-rebuild.rst). Base figures come from that run's sign-off runs and own
-checks, the respin's from `make respin_signoff THREADS=4` and the respin's own checks on the
-same folder, run beside it. Setup and hold are the func mode's.
+level was built again from committed files in an empty build folder at a916019
+(runs/2026-12-25-clean-rebuild.rst). At 449c7b0 the top's ECO rounds time its core input
+ports against flat timing's port reference, and one `make signoff THREADS=6 TOP_THREADS=10`
+in that folder built the top's ECO and finishing stages again and ran every sign-off run and
+own check of both revisions (runs/2026-12-26-flat-port-reference.rst). The figures below come
+from that run. Setup and hold are the func mode's.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,17 +40,17 @@ same folder, run beside it. Setup and hold are the func mode's.
 | bench at every level | all runs pass | every run passes at every level, on RTL and on the final netlists (gatesim) | `signoff run` per level |
 | mutants | 26/30 and 14/20 | bank 30/30, 20/20; sequencer 30/30, 20/20; top 27/30, 20/20 | `signoff run` per level |
 | coverage | 90% of lines and branches | bank and sequencer 100% and 100%, top 99.86% and 99.73% | `signoff run` per level |
-| port skew | 0.0588 ns at each level | bank 0.0380 ns, sequencer 0.0160 ns, top 0.0335 ns | `signoff run` per level |
+| port skew | 0.0588 ns at each level | bank 0.0380 ns, sequencer 0.0160 ns, top 0.0336 ns | `signoff run` per level |
 | port-register clocks, partitions against the top | within 60 ps (own check) | within 49 ps at SS and 31 ps at FF | `scripts/flat_sta.tcl` |
-| flat timing | met in both modes at SS and FF | not met: hold -0.13 ps at FF in both modes from `cmd0_valid` to `u_aon.cmd_taken_q` (FAIL); func setup +0.004 ns (SS) and +0.230 ns (FF), hold +0.017 ns (SS); shift setup +0.899 ns (SS) and +1.038 ns (FF), hold +0.017 ns (SS), with every register behind a clock gate timed; the respin the same within 1 ps, with the same path missing hold by 0.32 ps, its port delay counted from another bank register | `scripts/flat_sta.tcl` |
+| flat timing | met in both modes at SS and FF | met: func setup +0.004 ns (SS) and +0.230 ns (FF), hold +0.021 ns (SS) and +0.005 ns (FF); shift setup +0.899 ns (SS) and +1.038 ns (FF), hold +0.021 ns (SS) and +0.005 ns (FF), with every register behind a clock gate timed; the respin the same to the picosecond | `scripts/flat_sta.tcl` |
 | views against sign-off | within 1 ps (own check) | not met at the top at SS: setup +0.0051 ns on the views against sign-off's +0.0089 ns (FAIL); every other level and corner agrees in the func mode; the respin the same, the top's views +0.0048 ns at SS (FAIL) | `scripts/views_sta.tcl` |
 | views' check arcs against derated margins | within 1 ps (own check) | PASS at every level, slow and fast views, both revisions | `scripts/model_margins.tcl` |
-| clock-buffer and pin slew | 0.32 ns (Liberty) | met at every level; top worst 0.3132 ns at SS (`pin_buffer_u_bank2_scan_in_0_/A`) | `signoff run` per level |
+| clock-buffer and pin slew | 0.32 ns (Liberty) | met at every level; top worst 0.3130 ns at SS (`pin_buffer_u_bank2_scan_in_0_/A`) | `signoff run` per level |
 | utilization | bank 53%, sequencer 54% (sizing target) | bank 54.5%, sequencer 56.1% with the hold buffers of the 15 ps ECO margin; top 72.5% with the partitions | `signoff run` |
 | top channels | plain channels at most 12 um | 10.10 um channels, gaps 11.03 and 10.96 um beside the sequencer, no global-route overflow | `make floorplan LEVEL=rsq_top` |
 | IR drop | partition 1.5%, top 1.0%, sum 2.5% | bank 0.71%, sequencer 0.67%, top 0.69%; top plus worst partition 1.36% | `signoff run` per level, `scripts/ir_split.py` |
-| idle power | at most 15% of full load | 3.0% (1.35 of 45.22 mW, standard cells), and 3.0% on the respin | `scripts/idle_power.py` |
-| SLVT share | at most 35% per level | bank 2.0%, sequencer 4.6%, top 2.3% of final cells | `scripts/vt_share.tcl` |
+| idle power | at most 15% of full load | 3.0% (1.35 of 45.30 mW, standard cells), and 3.0% (1.35 of 45.31 mW) on the respin | `scripts/idle_power.py` |
+| SLVT share | at most 35% per level | bank 2.0%, sequencer 4.6%, top 2.2% of final cells | `scripts/vt_share.tcl` |
 | spare cells | 2% of cell area, a group in every 25 um square | bank 4.40%, sequencer 3.17% of placed cell area | `scripts/check_floorplan.tcl` |
 | change A / change B (respin) | at most 30 spare cells each | A 25 (3 flops, 22 gates), B 14 (1 flop, 7 gates, 6 delay inverters) on the routed base bank, no instance added, removed, moved or resized | `make respin` |
 | scan | full scan, chains shift whole | bank 2 chains (3,471 flops), sequencer 8 chains (5,173), and the top's 8 chains whole through the partitions, on the final databases | `scripts/scan_shift.tcl` |
@@ -58,24 +58,26 @@ same folder, run beside it. Setup and hold are the func mode's.
 
 ## Status
 
-Every level was built again from committed files in an empty build folder
-(runs/2026-12-25-clean-rebuild.rst). The build met three faults of the flow, each mended in its own commit: the bank's tree stage
-made its macro clock buffers in an order that changed from session to session, the ECO route
-could not recover in the same session from a pin without access (DRT-1231), and the top's
-later ECO rounds left moved port repeaters unlegalized. On the databases of a916019, made by
-`make` stage by stage with nothing written by hand, the bank, the sequencer and the top are
-SIGNOFF PASS, and so is the respin bank. The sequencer's and the top's respin databases equal
-their bases byte for byte, so their sign-off runs stay SIGNOFF OPEN on the frozen check and its
-goals, which the sign-off command refuses for such a database (`tool:` rows; the top's levels
-check follows the sequencer respin's verdict).
+The design is not signed off. One `make signoff THREADS=6 TOP_THREADS=10` run at 449c7b0
+(runs/2026-12-26-flat-port-reference.rst) gave SIGNOFF PASS for the bank, the sequencer, the
+top and the respin bank, on databases that `make` built stage by stage from committed files:
+the partitions and the top up to its route are those of the empty-folder build at a916019
+(runs/2026-12-25-clean-rebuild.rst), which make kept by their stage keys, and the top's ECO
+and finishing stages are new. Its verdict line is
+`make signoff: FAIL: views_sta respin_signoff views_sta_respin`. These misses stand in
+`signoff/pending`:
 
-The own checks pass on these databases except two: flat timing misses hold by 0.13 ps at FF
-on one path from the `cmd0_valid` port into the top's `u_aon.cmd_taken_q`, and the top timed
-on its views, whose partition arcs carry the derates, reads 3.8 ps less setup at SS than its
-sign-off (Known open items).
-`make signoff` ran through its idle-power step; the views, their timing and their check arcs,
-and the respin's sign-off runs and own checks, ran as separate make targets in the same folder
-beside it. No `--release` run was made on this base.
+- The views comparison (`scripts/views_sta.tcl`) fails at the top's slow corner: the top
+  timed on its views reads setup +0.0051 ns against its sign-off's +0.0089 ns, and the
+  respin's views +0.0048 ns. Every other level and corner agrees within 1 ps.
+- The sequencer's and the top's respins are SIGNOFF OPEN on the frozen check and its goals,
+  which the sign-off command refuses for a database equal to its base (`tool:` rows); the
+  top's levels check follows the sequencer respin's verdict.
+
+Every other own check passes on both revisions, flat timing included (hold +0.005 ns at FF,
+setup +0.004 ns at SS). The top's later ECO rounds now time the core input ports against an
+estimate of flat timing's port reference, the register nearest the mean clock arrival of all
+the die's registers. No `--release` run was made on this base.
 
 ## Release 1.0
 
@@ -119,7 +121,7 @@ partition's clk pin, at the end of an ungated feed (doc/plan.rst, wake budget).
 |---|---|---|---|---|---|
 | rsq_bank | 16,035 | 3,150 | 87.75 x 95.04 | 85.59 x 92.88 | 54.5% (target 53%) |
 | rsq_seq | 17,959 | 4,217 | 87.26 x 95.04 | 85.10 x 92.88 | 56.1% (target 54%) |
-| rsq_top | 7,028 | 1,954 | 292.79 x 208.17 | 290.63 x 206.01 | 72.5% with the partitions |
+| rsq_top | 7,028 | 1,979 | 292.79 x 208.17 | 290.63 x 206.01 | 72.5% with the partitions |
 
 Cell area and utilization are the sign-off command's figures, except the top's utilization:
 its cell area and the partitions' 41,447 um2 (the flow's placement figure) over its core
@@ -128,13 +130,14 @@ its own for change A.
 
 Known open items:
 
-- Flat timing (`scripts/flat_sta.tcl`) fails hold at FF by 0.13 ps in both modes, from the
-  `cmd0_valid` port through the top's port repeaters into `u_aon.cmd_taken_q`; the port's delay counts
-  from a bank register's clock, 83 ps before the capturing register's. The top's sign-off,
-  on the partitions' abstracts, meets hold by 13.7 ps. The top's later ECO rounds hold the
-  core input ports' paths 12 ps early for this path, and that was not enough on this build.
-  Flat setup at SS is met by 4 ps, the top's sign-off setup by 8.9 ps, and the top's worst
-  pin slew is 0.3132 ns against 0.32 ns.
+- Thin margins: flat setup at SS is met by 4 ps and flat hold at FF by 5 ps, the top's
+  sign-off setup by 8.9 ps, and the top's worst pin slew is 0.3130 ns against 0.32 ns.
+- The top's later ECO rounds time the core input ports against an estimate of flat timing's
+  port reference (`flow/eco_top.tcl`, FLAT PORT REFERENCE). No top register follows the
+  die's mean clock arrival at both corners, so these paths' hold is timed about 10 ps early
+  at FF, and the estimate itself lay 2.5 ps (FF) and 9.8 ps (SS) before flat timing's mean
+  (runs/2026-12-26-flat-port-reference.rst). The estimate leaves out the macros' clock pins,
+  which flat timing counts.
 - `make signoff` carries on after a failing step, and its later steps depend on the final
   stages, so a failed stage is built again there at the default thread count (the top's ECO
   stage, in the clean rebuild). Only the bank's tree stage was run twice and compared:
@@ -152,7 +155,7 @@ Known open items:
 - The partitions' abstracts, on which the top is built and signed off, lack the
   partitions' own derates in their setup and hold arcs (11.0 to 30.4 ps of setup, median
   15.9 ps, on the bank at SS, runs/2026-12-24-model-checks.rst).
-  On the base of a916019 they show at the top's worst setup: on the views, whose partition
+  On the base of 449c7b0 they show at the top's worst setup: on the views, whose partition
   arcs carry the derates, the top reads +0.0051 ns at SS against sign-off's +0.0089 ns, so
   `make views_sta` fails there; flat timing meets setup by 0.004 ns at SS.
 - The respins of the sequencer and the top stay SIGNOFF OPEN on the frozen check and its
@@ -160,8 +163,8 @@ Known open items:
   and is still refused.
 - The partitions' ECO stage and every level's finishing stage still read the SDC before the
   extraction, so their port delays count from a register chosen on the unextracted tree
-  and their own reports can differ from sign-off's on port paths (the top's finishing
-  report reads hold +0.010 ns where sign-off reads +0.015 ns). Only the top's later ECO rounds
+  and their own reports can differ from sign-off's on port paths (at 449c7b0 the top's
+  finishing report reads setup -0.010 ns where sign-off reads +0.0089 ns). Only the top's later ECO rounds
   read the extraction first. The partitions were left alone so that their signed-off
   databases keep their stage keys.
 - The tree stage still leaves the chain ends out of its port-register balancing, so the ECO

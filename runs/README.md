@@ -104,8 +104,14 @@ row says `signoff`.
 | same, signoff --record | rsq_bank, rsq_seq, rsq_top | SIGNOFF PASS | +0.0389, +0.0284, +0.0089 | | +0.0069, +0.0117, +0.0137 | | 0 | 3150, 4217, 1954 | 54.5%, 56.1%, 72.5% with the partitions |
 | same, make respin_signoff THREADS=4 | rsq_bank_respin | SIGNOFF PASS (change A 25 spare cells, B 14) | +0.0387 | | +0.0068 | | 0 | 3150 | 54.5% |
 | same, make respin_signoff THREADS=4 | rsq_seq_respin, rsq_top_respin | SIGNOFF OPEN (frozen and goals refused by the sign-off command; top also levels) | +0.0284, +0.0089 | | +0.0117, +0.0137 | | 0 | 4217, 1954 | |
+| top ECO at 449c7b0 (core input ports against the die's port reference), make signoff THREADS=6 TOP_THREADS=10 on the a916019 folder | rsq_top | ECO (four rounds and the scan session), GDS | -0.010 | -0.010 | +0.014 | 0 | 0 | | |
+| same, signoff --record | rsq_bank, rsq_seq, rsq_top | SIGNOFF PASS | +0.0389, +0.0284, +0.0089 | | +0.0069, +0.0117, +0.0137 | | 0 | 3150, 4217, 1979 | 54.5%, 56.1%, 72.5% with the partitions |
+| same, respin part | rsq_bank_respin | SIGNOFF PASS (change A 25 spare cells, B 14) | +0.0387 | | +0.0068 | | 0 | 3150 | 54.5% |
+| same, respin part | rsq_seq_respin, rsq_top_respin | SIGNOFF OPEN (frozen and goals refused by the sign-off command; top also levels) | +0.0284, +0.0089 | | +0.0117, +0.0137 | | 0 | 4217, 1979 | |
+
 Records, newest first:
 
+- [2026-12-26-flat-port-reference.rst](2026-12-26-flat-port-reference.rst): the top's core input ports timed in its ECO rounds against an estimate of flat timing's port reference, and one `make signoff` on the result
 - [2026-12-25-clean-rebuild.rst](2026-12-25-clean-rebuild.rst): every level rebuilt from committed files in an empty build folder, the three faults of the flow it met and their mends, the sign-off runs and own checks on its databases
 - [2026-12-25-top-close.rst](2026-12-25-top-close.rst): the mended top closed: scan chains stitched by clock arrival, local gates tapped beside them, the shift mode's output hold at scan_out, its sign-off and own checks
 - [2026-12-25-mends.rst](2026-12-25-mends.rst): the RTL mends with their tests, every level built again, change A on a bank whose arbiter synthesis keeps, and the mended top stopped in its ECO stage

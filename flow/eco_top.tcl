@@ -577,12 +577,13 @@ proc straighten_port_repeaters {} {
 # arrival of the top's own registers. Flat timing (scripts/flat_sta.tcl) counts them from the
 # register nearest the mean of all the die's registers, most of them inside the partitions,
 # whose clocks arrive earlier, so a hold repair against the SDC's reference alone leaves these
-# paths short in flat timing. The later rounds therefore time the core input ports against the
-# top register nearest an estimate of the die's mean at both corners. The estimate takes the
-# top's registers and, for each partition instance, the arrival at its clk pin plus the mean
-# arrival of the partition's registers behind that pin, which the first session measures on
-# each partition's final database at each corner (flow/partition_registers.tcl). There the clk
-# port has no input slew, so the estimate lies no later than the die's true mean.
+# paths short in flat timing. The later rounds therefore time the core input ports against a
+# top register and delays chosen from an estimate of the die's mean at both corners. The
+# estimate takes the top's registers and, for each partition instance, the arrival at its clk
+# pin plus the mean arrival of the partition's registers behind that pin, which the first
+# session measures on each partition's final database at each corner
+# (flow/partition_registers.tcl). There the clk port has no input slew, so the estimate lies
+# no later than the die's true mean.
 # A port delay takes one value for both corners, and the top's registers do not follow the
 # die's mean in step from one corner to the other. The minimum delay is lowered by the chosen
 # register's lead over the estimate at the worse corner and by 1 ps, since flat timing counts

@@ -165,6 +165,17 @@ The run's verdict line: ``make signoff: FAIL: views_sta respin_signoff views_sta
 ``respin_signoff`` fails on the two SIGNOFF OPEN respins; the views comparison fails on both
 revisions at the top's slow corner.
 
+The ECO stage built again
+-------------------------
+
+28c83c4 changes only the comment of FLAT PORT REFERENCE in ``flow/eco_top.tcl``, which changes
+the top's ECO stage key. ``make finish picture LEVEL=rsq_top THREADS=10`` at 28c83c4 built the
+ECO and finishing stages again from the same routed top (ECO 1,849 s). Its ``8_eco.odb``,
+``9_final.odb``, ``9_final.def``, ``9_final.v``, ``9_final.sdc`` and picture equal those of the
+run above byte for byte; ``9_final.spef`` differs only in its date line, and ``9_final.gds``
+only in the date fields of its library and structure records (compared with those fields set
+to zero). The sign-off runs and own checks above were not run again on it.
+
 Not done
 --------
 

@@ -63,7 +63,9 @@ The design is not signed off. One `make signoff THREADS=6 TOP_THREADS=10` run at
 top and the respin bank, on databases that `make` built stage by stage from committed files:
 the partitions and the top up to its route are those of the empty-folder build at a916019
 (runs/2026-12-25-clean-rebuild.rst), which make kept by their stage keys, and the top's ECO
-and finishing stages are new. Its verdict line is
+and finishing stages are new. 28c83c4 changes only a comment in the top's ECO script; built
+again at 28c83c4, the top's ECO and finishing stages gave the same database, DEF and
+netlist, so the run's results stand for it. Its verdict line is
 `make signoff: FAIL: views_sta respin_signoff views_sta_respin`. These misses stand in
 `signoff/pending`:
 
@@ -140,8 +142,10 @@ Known open items:
   which flat timing counts.
 - `make signoff` carries on after a failing step, and its later steps depend on the final
   stages, so a failed stage is built again there at the default thread count (the top's ECO
-  stage, in the clean rebuild). Only the bank's tree stage was run twice and compared:
-  byte-identical at `THREADS=6`. No other stage was checked for repeatability.
+  stage, in the clean rebuild). Two stages were run twice and compared: the bank's tree
+  stage at `THREADS=6` (byte-identical) and the top's ECO and finishing stages at
+  `THREADS=10` (identical databases, DEF and netlist; the GDS and SPEF differ only in their
+  dates). No other stage was checked for repeatability.
 - `CORE_STATUS[0]` is held 24 clk cycles past the force-open window, which covers two
   periods of the rated 100 MHz `pclk` and the synchronizer's uncertainty. A slower `pclk`
   could miss a minimum core reset. An APB write to `DRN_CREDIT` that fails across a core
@@ -223,8 +227,8 @@ through placement, `signoff run --early` on every level and the floorplan check.
 
 `LEVEL` is `rsq_bank`, `rsq_seq` or `rsq_top`; the top is built on the partitions'
 routed abstracts, which make builds first. `THREADS` (default 4) pins the thread
-count (the bank's tree stage, run twice at one count, gave byte-identical databases; no
-other stage was compared); `TOP_THREADS` (default `THREADS`) sets the
+count (the bank's tree stage and the top's ECO and finishing stages, each run twice at one
+count, gave identical databases; no other stage was compared); `TOP_THREADS` (default `THREADS`) sets the
 top's count in `make signoff`. Each stage is keyed by the content of its
 inputs, so make redoes a stage only when a script, source or setting behind it
 changed. Point `build/` at a cache folder to keep results between checkouts.

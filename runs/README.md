@@ -108,6 +108,7 @@ row says `signoff`.
 | same, signoff --record | rsq_bank, rsq_seq, rsq_top | SIGNOFF PASS | +0.0389, +0.0284, +0.0089 | | +0.0069, +0.0117, +0.0137 | | 0 | 3150, 4217, 1979 | 54.5%, 56.1%, 72.5% with the partitions |
 | same, respin part | rsq_bank_respin | SIGNOFF PASS (change A 25 spare cells, B 14) | +0.0387 | | +0.0068 | | 0 | 3150 | 54.5% |
 | same, respin part | rsq_seq_respin, rsq_top_respin | SIGNOFF OPEN (frozen and goals refused by the sign-off command; top also levels) | +0.0284, +0.0089 | | +0.0117, +0.0137 | | 0 | 4217, 1979 | |
+| top ECO again at 28c83c4 (comment only), make finish picture LEVEL=rsq_top THREADS=10 | rsq_top | ECO, GDS: database, DEF and netlist equal 449c7b0's | -0.010 | -0.010 | +0.014 | 0 | 0 | | |
 
 Records, newest first:
 
